@@ -8,16 +8,18 @@
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ofdr_chip/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/ofdr_chip/eco
 ECO_HOLD_MARGIN ?= 0.1
-ECO_SETUP_MARGIN ?= 0.25
+ECO_SETUP_MARGIN ?= 0.1
 ECO_SWAP ?=
 ECO_ROUNDS := slow_func slow_shift fast_func fast_shift
+ECO_CAP_SCALE_slow := 1.12
+ECO_CAP_SCALE_fast := 0.88
 
 .PHONY: eco eco-timing
 eco: $(ECO_RESULTS)/6_final.odb
 
 # round name, input database, output database, corner, SDC, first round
 define eco_round
-	EXTRACT_ODB=$(2) EXTRACT_SPEF=$(ECO_RESULTS)/$(1).spef \
+	EXTRACT_ODB=$(2) EXTRACT_SPEF=$(ECO_RESULTS)/$(1).spef EXTRACT_CAP_SCALE=$(ECO_CAP_SCALE_$(4)) \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/extract.tcl > $(ECO_REPORTS)/extract_$(1).log 2>&1
 	ECO_ROUND=$(1) ECO_IN=$(2) ECO_OUT=$(3) ECO_CORNER=$(4) ECO_SDC=$(5) ECO_DESIGN=$(6) \
 	  ECO_SPEF=$(ECO_RESULTS)/$(1).spef ECO_SWAP="$(if $(6:0=),$(ECO_SWAP))" ECO_REPORTS=$(ECO_REPORTS) \

@@ -58,8 +58,8 @@ if {[info exists ::env(ECO_SWAP)]} {
 }
 
 # Repair slew, capacitance and setup in the first round, then hold
-# Sign-off extracts the slow corner with 12% more capacitance than this
-# session's SPEF, so setup is repaired with a margin.
+# The SPEF carries the corner's capacitance as sign-off extracts it, and
+# setup is repaired with a small margin for the reroute.
 set_dont_use $::env(DONT_USE_CELLS)
 if {$::env(ECO_DESIGN) == 1} {
   source $::env(PROJECT_ROOT)/flow/port_clocks.tcl

@@ -1,38 +1,84 @@
 # Buffers on routed nets over their limits
 
 # Slew repair estimates wires from placement, so it misses nets that routing
-# took around a macro. Each driver whose routed net breaks the slew or
-# capacitance limit gets a buffer beside it, read from this session's SPEF.
+# took around a macro. Each net whose routed wire breaks the slew or
+# capacitance limit in this session's SPEF gets a buffer, beside its driver
+# for a short net and halfway to its loads for a long one. SRAM outputs are
+# buffered at their pins, since their capacitance limit is 64 fF.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report [file join $::env(ECO_REPORTS) long_nets_$::env(ECO_ROUND).rpt]
 report_check_types -max_slew -max_capacitance -violators > $report
-set drivers {}
+
+# Collect the nets of the violating pins
+set nets [dict create]
 set stream [open $report]
 while {[gets $stream line] >= 0} {
-  if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm $pin_name]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] getType] eq "PAD"} {
-      continue
-    }
-    dict set drivers [$net getName] [$driver getInst]
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
   }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] eq "PAD"} {
+    continue
+  }
+  dict set nets [$net getName] $driver
 }
 close $stream
-foreach net_name [dict keys $drivers] {
-  set inst [dict get $drivers $net_name]
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name long_net_[$inst getName] -net_name long_net_[$inst getName]
+
+# Buffer each net
+set count 0
+foreach net_name [dict keys $nets] {
+  set driver [dict get $nets $net_name]
+  set net [$block findNet $net_name]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {!$found} {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr loads
+  }
+  if {$loads == 0} {
+    continue
+  }
+  set load_x [expr {$sum_x / $loads}]
+  set load_y [expr {$sum_y / $loads}]
+  set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $dbu}]
+  set macro [[[$driver getInst] getMaster] isBlock]
+  if {$distance > 200 && !$macro} {
+    set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+  } else {
+    set x [expr {double($driver_x) / $dbu}]
+    set y [expr {double($driver_y) / $dbu}]
+  }
+  set tag [string map {. _ [ _ ] _ $ _ / _ \\ {}} $net_name]
+  insert_buffer -buffer_cell [expr {$macro ? "sg13g2_buf_4" : "sg13g2_buf_8"}] -net $net_name \
+    -location [list $x $y] -buffer_name long_net_$tag -net_name long_net_$tag
+  puts [format "long nets: %s buffered at (%.1f, %.1f), %.0f um to its loads" $net_name $x $y $distance]
+  incr count
 }
-puts "long nets: [dict size $drivers] routed nets over their slew or capacitance limit buffered"
+puts "long nets: $count routed nets over their slew or capacitance limit buffered"

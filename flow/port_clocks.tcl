@@ -1,61 +1,258 @@
 # Port registers near the mean clock arrival
 
-# Sign-off holds the registers on port paths to within 0.5 ns of their mean
-# clock arrival at every corner. The few port registers on the ungated tree
-# (the sweep_sync synchronizer and irq) sit about 1.4 ns early at the slow
-# corner, so each gets delay cells of its own in front of its clock pin.
-set data_inputs [get_ports {adc_a_data[*] adc_b_data[*] adc_aux_data[*] sweep_sync}]
-set data_outputs [get_ports {out_data[*] out_valid out_frame irq}]
+# Sign-off holds the registers on port paths to within 0.5 ns of the mean
+# clock arrival of all registers at every corner, and in shift mode every
+# register is a port register (within 1.2 ns). The tree builder balanced
+# the gated subtrees against the ungated registers only coarsely, so this
+# step first gives distant clock pins a buffer, then delays the early parts
+# of the tree, pulls the late port registers up their branch, and finally
+# delays the few early port registers one by one.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set delay_cell sg13g2_dlygate4sd3_1
+set delay_per_cell 0.55
 report_worst_slack -max
 
+# Clock pins of the flip-flops on adc_clk
+proc clock_registers {} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match *lgcp* [$master getName]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {$pin ne "" && [llength [get_property $pin clocks]] && [get_name [lindex [get_property $pin clocks] 0]] eq "adc_clk"} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+proc mean_arrival {registers} {
+  set total 0.0
+  foreach inst $registers {
+    set total [expr {$total + [clock_arrival $inst]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+proc place_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Buffer the distant clock pins
+# A leaf net that runs far from its buffer gives the pins at its end a slow
+# edge. Pins over 0.17 ns here (about 0.14 ns at the typical corner, where
+# the limit of 0.15 ns applies) get a buffer at their centroid.
+set slow_pins [dict create]
+foreach inst [clock_registers] {
+  set iterm [$inst findITerm CLK]
+  if {[get_property [get_pins [pin_name $iterm]] slew_max] > 0.17} {
+    dict lappend slow_pins [[$iterm getNet] getName] $iterm
+  }
+}
+set count 0
+dict for {net_name iterms} $slow_pins {
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins {}
+  foreach iterm $iterms {
+    lassign [place_of $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend pins [pin_name $iterm]
+  }
+  set x [expr {$sum_x / [llength $iterms] / $dbu}]
+  set y [expr {$sum_y / [llength $iterms] / $dbu}]
+  set tag clock_slew_$count
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] -load_pins $pins \
+    -location [list $x $y] -buffer_name $tag -net_name $tag
+  puts [format "port clocks: %d clock pins of %s buffered at (%.1f, %.1f)" [llength $pins] $net_name $x $y]
+  incr count
+}
+report_worst_slack -max
+set registers [clock_registers]
+set mean [mean_arrival $registers]
+puts [format "port clocks: %d registers on adc_clk, mean clock arrival %.3f ns" [llength $registers] $mean]
+
+# Delay the early subtrees
+# A subtree whose registers all arrive over 0.6 ns ahead of the mean gets
+# delay cells at its input, which bring its registers to about 0.25 ns
+# ahead. Subtrees with a macro, a pad or a clock mux are not moved whole.
+proc subtree {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "PAD" || [string match *mux* [$master getName]]} {
+    return [list fixed {}]
+  }
+  if {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
+    return [list free [list $inst]]
+  }
+  set output {}
+  foreach candidate [$inst getITerms] {
+    if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+      set output $candidate
+    }
+  }
+  if {$output eq ""} {
+    return [list free {}]
+  }
+  set kind free
+  set found {}
+  foreach load [[$output getNet] getITerms] {
+    if {$load eq $output || ![$load isInputSignal]} {
+      continue
+    }
+    lassign [subtree $load] load_kind load_registers
+    if {$load_kind eq "fixed"} {
+      set kind fixed
+    }
+    lappend found {*}$load_registers
+  }
+  return [list $kind $found]
+}
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![string match *lgcp* [$master getName]]}]
+}
+proc delay_early {net mean} {
+  set moved 0
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || [is_register $inst] || [string match *mux* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [subtree $load] kind registers
+    if {![llength $registers]} {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}[lmap register $registers {clock_arrival $register}]]
+    if {$kind eq "free" && $latest < $mean - 0.6} {
+      set subtree_mean [mean_arrival $registers]
+      set cells [expr {max(1, int(round(($mean - 0.25 - $subtree_mean) / $::delay_per_cell)))}]
+      set pin [pin_name $load]
+      set tag [string map {. _ [ _ ] _ $ _ / _ \\ {}} [$inst getName]]
+      lassign [$inst getLocation] x y
+      for {set index 0} {$index < $cells} {incr index} {
+        insert_buffer -buffer_cell $::delay_cell -net [get_full_name [get_nets -of_objects [get_pins $pin]]] -load_pins [list $pin] \
+          -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+          -buffer_name clock_delay_${tag}_$index -net_name clock_delay_${tag}_$index
+      }
+      puts [format "port clocks: %d registers below %s at %.3f ns on average, %d delay cells" [llength $registers] $pin $subtree_mean $cells]
+      incr moved [llength $registers]
+      continue
+    }
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+        incr moved [delay_early [$candidate getNet] $mean]
+      }
+    }
+  }
+  return $moved
+}
+set root [[[$block findInst u_pad_adc_clk] findITerm p2c] getNet]
+puts "port clocks: [delay_early $root $mean] registers delayed"
+report_worst_slack -max
+set mean [mean_arrival $registers]
+puts [format "port clocks: mean clock arrival now %.3f ns" $mean]
+
 # Registers that capture an input on D or launch an output
-set registers {}
+set data_inputs [get_ports {adc_a_data[*] adc_b_data[*] adc_aux_data[*] sweep_sync}]
+set data_outputs [get_ports {out_data[*] out_valid out_frame irq}]
+set port_registers {}
 foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {![get_property $pin is_port] && [regexp {/D$} [get_full_name $pin]]} {
-    lappend registers [string range [get_full_name $pin] 0 end-2]
+    lappend port_registers [string range [get_full_name $pin] 0 end-2]
   }
 }
 foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
   set pin [get_property $path startpoint]
   if {![get_property $pin is_port]} {
-    lappend registers [string range [get_full_name $pin] 0 [expr {[string last / [get_full_name $pin]] - 1}]]
+    lappend port_registers [string range [get_full_name $pin] 0 [expr {[string last / [get_full_name $pin]] - 1}]]
   }
 }
-set registers [lsort -unique $registers]
+set port_registers [lsort -unique $port_registers]
+puts "port clocks: [llength $port_registers] port registers"
 
-# Clock arrival of each, and their mean
-set arrivals {}
-foreach register $registers {
-  lappend arrivals [list $register [get_property [get_pins $register/CLK] arrival_max_rise]]
+# Pull the late port registers up their branch
+# A port register over 0.35 ns behind the mean has its leaf buffer fed from
+# one level higher in the tree, where that net has fanout to spare.
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
 }
-set total 0.0
-foreach entry $arrivals {
-  set total [expr {$total + [lindex $entry 1]}]
+set moved [dict create]
+foreach register $port_registers {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
+  if {$inst eq "NULL"} {
+    set inst [sta::sta_to_db_inst [get_cells $register]]
+  }
+  if {[clock_arrival $inst] < $mean + 0.35} {
+    continue
+  }
+  set leaf [driver_of [$inst findITerm CLK]]
+  if {$leaf eq "NULL" || [dict exists $moved [$leaf getName]]} {
+    continue
+  }
+  set leaf_input [$leaf findITerm A]
+  set parent [driver_of $leaf_input]
+  if {$parent eq "NULL"} {
+    continue
+  }
+  set upper_net [[$parent findITerm A] getNet]
+  set lower_net [$leaf_input getNet]
+  if {[llength [$upper_net getITerms]] > 8 || [llength [$lower_net getITerms]] < 3} {
+    continue
+  }
+  set before [clock_arrival $inst]
+  set leaf_pin [pin_name $leaf_input]
+  disconnect_pin [get_full_name [get_nets -of_objects [get_pins $leaf_pin]]] [get_pins $leaf_pin]
+  connect_pin [$upper_net getName] [get_pins $leaf_pin]
+  dict set moved [$leaf getName] 1
+  puts [format "port clocks: %s fed from %s, %s from %.3f to %.3f ns" [$leaf getName] [$upper_net getName] $register $before [clock_arrival $inst]]
 }
-set mean [expr {$total / [llength $arrivals]}]
-puts [format "port clocks: %d port registers, mean clock arrival %.3f ns" [llength $arrivals] $mean]
 
-# Delay the early ones to within 0.15 ns of the mean
-set delay_per_cell 0.55
-set block [ord::get_db_block]
-foreach entry $arrivals {
-  lassign $entry register arrival
+# Delay the early port registers
+# The few port registers still over 0.4 ns ahead of the mean get delay
+# cells of their own in front of their clock pins.
+foreach register $port_registers {
+  set clock_pin [get_pins $register/CLK]
+  set arrival [get_property $clock_pin arrival_max_rise]
   if {$arrival >= $mean - 0.4} {
     continue
   }
   set cells [expr {max(1, int(round(($mean - 0.15 - $arrival) / $delay_per_cell)))}]
   set tag [string map {. _ [ _ ] _ $ _} $register]
+  set inst [sta::sta_to_db_inst [get_cells $register]]
+  lassign [$inst getLocation] x y
   for {set index 0} {$index < $cells} {incr index} {
-    set clock_pin [get_pins $register/CLK]
-    set net [get_full_name [get_nets -of_objects $clock_pin]]
-    set inst [$block findInst $register]
-    lassign [$inst getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins [list $register/CLK] \
+    set net [get_full_name [get_nets -of_objects [get_pins $register/CLK]]]
+    insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list $register/CLK] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name port_clock_${tag}_$index -net_name port_clock_${tag}_$index
   }
   puts [format "port clocks: %s at %.3f ns, %d delay cells, now %.3f ns" $register $arrival $cells \
     [get_property [get_pins $register/CLK] arrival_max_rise]]
 }
+
+# Spread of the port registers
+set arrivals [lmap register $port_registers {get_property [get_pins $register/CLK] arrival_max_rise}]
+puts [format "port clocks: port registers from %.3f to %.3f ns, mean of all registers %.3f ns" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_arrival $registers]]
