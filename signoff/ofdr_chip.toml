@@ -99,3 +99,24 @@ reason = "held from the acknowledge toggle until the next request, and loaded in
 [[timing.macro_pin]]
 name = ["u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_frame/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "the 16 mA output pads drive the 10 pF board load of the requirements, above their Liberty max_capacitance and inside their delay tables"
+
+# CORDIC stage arrays, widened by synthesis
+[[retimed]]
+registers = ["u_core.u_afe_cordic.x*", "u_core.u_afe_cordic.y*", "u_core.u_afe_cordic.angle*"]
+reason = "Yosys's memory passes widen the x, y and angle arrays, whose stages are all written at constant indices, into words of four and eight stages (x[0] holds stages 0 to 3, x[1] stages 4 to 7, angle[0] all seven), so a flip-flop's name gives the wrong stage and must not pair it with the RTL"
+
+# Registers without reset that synthesis tied to their constant data
+[[retimed]]
+registers = ["u_core.u_lsq_estimator.freq_operand[0]", "u_core.u_lsq_estimator.rate_operand[0]", "u_core.u_lsq_estimator.u_freq_product.sum[0]",
+             "u_core.u_lsq_estimator.u_freq_product.sum[1]", "u_core.u_lsq_estimator.u_freq_product.sum[2]", "u_core.u_lsq_estimator.u_rate_product.sum[41]",
+             "u_core.u_lsq_estimator.u_rate_product.sum[42]", "u_core.u_lsq_estimator.u_rate_product.sum[43]", "u_core.u_lsq_estimator.u_rate_product.sum[44]",
+             "u_core.u_lsq_estimator.u_rate_product.sum[45]", "u_core.u_lsq_estimator.u_rate_product.sum[46]", "u_core.u_lsq_estimator.u_rate_product.sum[47]",
+             "u_core.u_lsq_estimator.u_rate_product.sum[48]", "u_core.u_lsq_estimator.u_rate_product.sum[49]", "u_core.u_afe_hilbert.total[0]",
+             "u_core.u_resample_gen.base_1[15]", "u_core.u_resample_gen.sum_3[0]", "u_core.u_resample_gen.sum_3[1]",
+             "u_core.u_resample_gen.sum_3[2]", "u_core.u_resample_gen.sum_3[3]", "u_core.u_resample_gen.sum_3[4]",
+             "u_core.u_resample_gen.sum_3[5]", "u_core.u_resample_gen.sum_3[6]", "u_core.u_sweep_corrector.sum_2[0]",
+             "u_core.u_sweep_corrector.sum_2[1]", "u_core.u_sweep_corrector.sum_2[2]", "u_core.u_sweep_corrector.sum_2[3]",
+             "u_core.u_sweep_corrector.sum_2[4]", "u_core.u_sweep_corrector.sum_2[5]", "u_core.u_sweep_corrector.sum_2[37]",
+             "u_core.u_interp_*.g_step[1].part_low[6]", "u_core.u_interp_*.g_step[1].part_low[7]", "u_core.u_interp_*.g_step[1].part_low[8]",
+             "u_core.u_interp_*.g_step[1].part_low[9]", "u_core.u_interp_*.g_step[1].part_low[10]"]
+reason = "these registers have no reset and load a constant, or bits that only such constants leave unread, so synthesis ties them off and takes their power-up value as that constant; the RTL holds its power-up value until the first load"
