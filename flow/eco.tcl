@@ -11,10 +11,7 @@ source $::env(PROJECT_ROOT)/flow/strict_sdc.tcl
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-read_spef $::env(ECO_SPEF)
 set block [ord::get_db_block]
-report_worst_slack -min
-report_worst_slack -max
 
 # Record each net's pins and each cell's place
 proc net_pins {net} {
@@ -43,6 +40,28 @@ remove_fillers
 source $::env(PROJECT_ROOT)/flow/layers.tcl
 global_route -start_incremental
 
+# Set up the detailed placer's grid
+# A buffer inserted under global-route parasitics is legalized at once,
+# which crashes (SIGFPE in Opendp::pointOffMacro) until the placer has run.
+# The placement is legal, so this run moves nothing.
+detailed_placement
+set shifted 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_places [$inst getName]] && [lindex [dict get $before_places [$inst getName]] 0] ne [$inst getLocation]} {
+    incr shifted
+  }
+}
+puts "eco: $shifted cells moved by the first legalization"
+
+# Read the routed parasitics over global-route estimates
+# Nets that the repair changes are estimated from their incremental global
+# routes. Placement estimates read up to 2 ns optimistic on the long nets
+# between units, so repairs made on them came undone once routed.
+estimate_parasitics -global_routing
+read_spef $::env(ECO_SPEF)
+report_worst_slack -min
+report_worst_slack -max
+
 # Resize the cells named in ECO_SWAP, as instance=master pairs
 if {[info exists ::env(ECO_SWAP)]} {
   foreach pair $::env(ECO_SWAP) {
@@ -66,6 +85,7 @@ if {$::env(ECO_DESIGN) == 1} {
   repair_design -verbose
 }
 if {$::env(ECO_DESIGN) == 2} {
+  source $::env(PROJECT_ROOT)/flow/port_clocks.tcl
   source $::env(PROJECT_ROOT)/flow/long_nets.tcl
 }
 if {$::env(ECO_DESIGN)} {

@@ -85,7 +85,7 @@ set mean [mean_arrival $registers]
 puts [format "port clocks: %d registers on adc_clk, mean clock arrival %.3f ns" [llength $registers] $mean]
 
 # Delay the early subtrees
-# A subtree whose registers all arrive over 0.6 ns ahead of the mean gets
+# A subtree whose registers all arrive over 0.9 ns ahead of the mean gets
 # delay cells at its input, which bring its registers to about 0.25 ns
 # ahead. Subtrees with a macro, a pad or a clock mux are not moved whole.
 proc subtree {iterm} {
@@ -136,7 +136,7 @@ proc delay_early {net mean} {
       continue
     }
     set latest [tcl::mathfunc::max {*}[lmap register $registers {clock_arrival $register}]]
-    if {$kind eq "free" && $latest < $mean - 0.6} {
+    if {$kind eq "free" && $latest < $mean - 0.9} {
       set subtree_mean [mean_arrival $registers]
       set cells [expr {max(1, int(round(($mean - 0.25 - $subtree_mean) / $::delay_per_cell)))}]
       set pin [pin_name $load]
@@ -185,8 +185,9 @@ set port_registers [lsort -unique $port_registers]
 puts "port clocks: [llength $port_registers] port registers"
 
 # Pull the late port registers up their branch
-# A port register over 0.35 ns behind the mean has its leaf buffer fed from
-# one level higher in the tree, where that net has fanout to spare.
+# A port register over 0.25 ns behind the mean has its leaf buffer fed from
+# one level higher in the tree. Where that net has no fanout to spare, the
+# buffer above moves up instead, which brings its whole branch forward.
 proc driver_of {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -198,35 +199,35 @@ proc driver_of {iterm} {
   }
   return [$driver getInst]
 }
-set moved [dict create]
+proc move_up {node} {
+  for {set level 0} {$level < 3 && $node ne "NULL"} {incr level} {
+    set node_input [$node findITerm A]
+    set parent [driver_of $node_input]
+    if {$parent eq "NULL"} {
+      return ""
+    }
+    set upper_net [[$parent findITerm A] getNet]
+    set lower_net [$node_input getNet]
+    if {[llength [$upper_net getITerms]] <= 8 && [llength [$lower_net getITerms]] >= 3} {
+      set node_pin [pin_name $node_input]
+      disconnect_pin [$lower_net getName] [get_pins $node_pin]
+      connect_pin [$upper_net getName] [get_pins $node_pin]
+      return "[$node getName] fed from [$upper_net getName]"
+    }
+    set node $parent
+  }
+  return ""
+}
 foreach register $port_registers {
-  set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
-  if {$inst eq "NULL"} {
-    set inst [sta::sta_to_db_inst [get_cells $register]]
-  }
-  if {[clock_arrival $inst] < $mean + 0.35} {
-    continue
-  }
-  set leaf [driver_of [$inst findITerm CLK]]
-  if {$leaf eq "NULL" || [dict exists $moved [$leaf getName]]} {
-    continue
-  }
-  set leaf_input [$leaf findITerm A]
-  set parent [driver_of $leaf_input]
-  if {$parent eq "NULL"} {
-    continue
-  }
-  set upper_net [[$parent findITerm A] getNet]
-  set lower_net [$leaf_input getNet]
-  if {[llength [$upper_net getITerms]] > 8 || [llength [$lower_net getITerms]] < 3} {
-    continue
-  }
+  set inst [sta::sta_to_db_inst [get_cells $register]]
   set before [clock_arrival $inst]
-  set leaf_pin [pin_name $leaf_input]
-  disconnect_pin [get_full_name [get_nets -of_objects [get_pins $leaf_pin]]] [get_pins $leaf_pin]
-  connect_pin [$upper_net getName] [get_pins $leaf_pin]
-  dict set moved [$leaf getName] 1
-  puts [format "port clocks: %s fed from %s, %s from %.3f to %.3f ns" [$leaf getName] [$upper_net getName] $register $before [clock_arrival $inst]]
+  if {$before < $mean + 0.25} {
+    continue
+  }
+  set move [move_up [driver_of [$inst findITerm CLK]]]
+  if {$move ne ""} {
+    puts [format "port clocks: %s, %s from %.3f to %.3f ns" $move $register $before [clock_arrival $inst]]
+  }
 }
 
 # Delay the early port registers
