@@ -8,7 +8,7 @@
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ofdr_chip/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/ofdr_chip/eco
 ECO_HOLD_MARGIN ?= 0.1
-ECO_SETUP_MARGIN ?= 0.1
+ECO_SETUP_MARGIN ?= 0.2
 ECO_SWAP ?=
 ECO_ROUNDS := slow_func slow_shift fast_func fast_shift
 ECO_CAP_SCALE_slow := 1.12
