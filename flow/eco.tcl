@@ -164,7 +164,9 @@ set route_args [list -verbose 1 -output_drc $::env(ECO_REPORTS)/eco_$::env(ECO_R
 detailed_route {*}$route_args
 set round 0
 while {[check_antennas] && $round < 5} {
-  repair_antennas
+  # Let the diodes' incremental route end congested, as the main one may,
+  # because the router refuses guides marked congested (DRT-0352)
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
   incr round
 }
