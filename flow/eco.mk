@@ -1,16 +1,17 @@
 # Routed-database stages
 
 # Repair rounds on the routed database, one corner and mode a session: the
-# slow corner in functional mode (slew, capacitance, setup and hold), then
-# hold in shift mode, then the fast corner in both modes, then the routed
-# nets over their limits. Each round reads a SPEF written from its input in
-# a session of its own.
+# slow corner in functional mode (port clocks, slew, capacitance, setup and
+# hold), then hold in shift mode, then the fast corner in both modes, then
+# the port clocks again and the routed nets over their limits. Each round
+# reads a SPEF written from its input in a session of its own.
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ofdr_chip/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/ofdr_chip/eco
 ECO_HOLD_MARGIN ?= 0.1
 ECO_SETUP_MARGIN ?= 0.2
 ECO_SWAP ?=
 ECO_ROUNDS := slow_func slow_shift fast_func fast_shift
+# Capacitance of each corner against the nominal rules, as sign-off extracts it
 ECO_CAP_SCALE_slow := 1.12
 ECO_CAP_SCALE_fast := 0.88
 
