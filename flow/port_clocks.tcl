@@ -13,8 +13,8 @@ set delay_cell sg13g2_dlygate4sd3_1
 set delay_per_cell 0.55
 report_worst_slack -max
 
-# Clock pins of the flip-flops on adc_clk
-proc clock_registers {} {
+# Clock pins of the flip-flops, on adc_clk or on any clock
+proc clock_registers {{clock adc_clk}} {
   set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -22,7 +22,10 @@ proc clock_registers {} {
       continue
     }
     set pin [get_pins -quiet [$inst getName]/CLK]
-    if {$pin ne "" && [llength [get_property $pin clocks]] && [get_name [lindex [get_property $pin clocks] 0]] eq "adc_clk"} {
+    if {$pin eq "" || ![llength [get_property $pin clocks]]} {
+      continue
+    }
+    if {$clock eq "any" || [get_name [lindex [get_property $pin clocks] 0]] eq $clock} {
       lappend registers $inst
     }
   }
@@ -54,7 +57,7 @@ proc place_of {iterm} {
 # edge. Pins over 0.17 ns here (about 0.14 ns at the typical corner, where
 # the limit of 0.15 ns applies) get a buffer at their centroid.
 set slow_pins [dict create]
-foreach inst [clock_registers] {
+foreach inst [clock_registers any] {
   set iterm [$inst findITerm CLK]
   if {[get_property [get_pins [pin_name $iterm]] slew_max] > 0.17} {
     dict lappend slow_pins [[$iterm getNet] getName] $iterm
