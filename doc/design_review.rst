@@ -38,9 +38,9 @@ First review
         ``spi_sck`` edge loses bit 0                                   ``rst_n`` clears it; the ``spi_sck`` release        ``rst_n``, frames one period apart);
                                                                        serves only the request synchronizers               ``tests/unit/control``; recovery and removal met
                                                                                                                            in every mode and corner (sign-off, run
-                                                                                                                           ``eco_nets``)
+                                                                                                                           ``make_signoff``)
    8    An in-phase ``out_clk`` leaves a 0.21 ns window      medium    ``out_clk`` is forwarded inverted through a fixed   sign-off output setup and hold met at slow,
-        at the fast corner                                             delay chain of six cells                            typical and fast (run ``eco_nets``)
+        at the fast corner                                             delay chain of six cells                            typical and fast (run ``make_signoff``)
    9    27 west pads leave no room for the I/O fillers       medium    Die about 2.84 mm tall with fillers beside the      sign-off DRC with density passes on the sealed
         that supply pads need                                          west supply pads                                    and filled GDS (run ``eco_four``)
    10   The estimator's sliding sums keep any error, and     high      W is taken only at a sweep start; the estimator     bench ``test=meeting`` (W written in mid-sweep),
@@ -50,9 +50,10 @@ First review
    11   The first two sweeps after reset predict from        high      Each bank has a valid bit and length; a segment     bench ``test=resets`` and ``test=registers``;
         banks never written                                            with no valid prior is predicted as zero            ``tests/unit/corrector`` (first three sweeps, a
                                                                                                                            short sweep after a long one)
-   12   Port registers on a short clock branch fail the      medium    Port registers near the mean arrival or listed as   sign-off clocks and electrical (run ``eco_nets``):
-        sign-off clock check; pads' Liberty limit lies                 offsets; the pads' outside pins listed with the     pads pass; port registers still 0.625 ns from the
-        below the 10 pF load                                           board load                                          mean, listed in ``signoff/pending``
+   12   Port registers on a short clock branch fail the      medium    Port registers near the mean arrival or listed as   sign-off clocks and electrical (run
+        sign-off clock check; pads' Liberty limit lies                 offsets; the pads' outside pins listed with the     ``make_signoff``): pads pass; port registers 0.427
+        below the 10 pF load                                           board load                                          ns from the mean (0.813 ns in shift) after the
+                                                                                                                           ECO's clock balance step (runs/eco_balance.rst)
    ===  ===================================================  ========  ==================================================  ===================================================
 
 Second review
@@ -67,7 +68,7 @@ Second review
         estimates of a sweep mix samples from before the               of sample 0, and the front end and estimator        against the model; ``tests/unit/front_end`` and
         gap                                                            restart on the first sample after opening           ``tests/unit/estimator`` restart cases
    2    Scan capture (``test_mode`` 1, ``scan_en`` 0) is     medium    The ``shift`` mode leaves ``scan_en`` free, so      sign-off ``shift`` setup, hold and removal met at
-        never timed, and the SPI-to-``adc_clk`` paths                  capture and shift paths are both timed with         slow, typical and fast (run ``eco_nets``)
+        never timed, and the SPI-to-``adc_clk`` paths                  capture and shift paths are both timed with         slow, typical and fast (run ``make_signoff``)
         become same-clock paths there                                  every flip-flop on ``adc_clk``
    3    A change of W leaves samples without an estimate,    medium    The estimator restarts when the new sweep reaches   bench ``test=window128`` (W change between
         and the generator has no rule for them                         it; while invalid the residual is zero, so the      back-to-back sweeps), ``test=meeting``;

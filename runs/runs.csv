@@ -15,3 +15,5 @@ route_base,full RTL TAPS 3 six out_clk delay cells,6 final and a trial of two ho
 root_gates,full RTL TAPS 3 root gates at the core centre,6 final,-3.457 (signoff slow),-101,-0.453 func slow / -1.310 shift slow (signoff),0.10,0,3166275,not measured,routed.rst
 eco_four,full RTL TAPS 3 root gates at the core centre,6 final after four ECO rounds; sealed and filled; full sign-off (FAIL),-1.117 (signoff func slow),-6.316,+0.067 (signoff all modes and corners),0.10,0 (router); sign-off DRC and LVS clean,3166275,904404,eco.rst
 eco_nets,full RTL TAPS 3 root gates at the core centre,6 final after six ECO rounds; sealed and filled; full sign-off (FAIL),-0.250 (signoff func slow),-0.528,+0.049 (signoff all modes and corners),0.10,0 (router); sign-off DRC and LVS clean,3166275,905309,eco.rst
+bal,full RTL TAPS 3 root gates at the core centre,ECO trial rounds on the root_gates database (slow round with placement estimates; then global-route estimates; fast shift round stopped with DRT-0352),-1.188 / -0.37 (one-corner session after the slow round),not measured,not measured,0.10,0 (router),3166275,not measured,eco_balance.rst
+make_signoff,full RTL TAPS 3 root gates at the core centre,make signoff from a clean checkout of c345f3b: flow; six ECO rounds with clock balance; sealed and filled; full sign-off (FAIL on stale pending rows and 5 clock pins at 191.87 ps),+0.347 (signoff func slow),0.000,+0.019 (signoff all modes and corners),0.10,0 (router); sign-off DRC and LVS clean,3166275,908818,make_signoff.rst
