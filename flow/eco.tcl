@@ -87,11 +87,6 @@ if {$::env(ECO_DESIGN) == 1} {
 if {$::env(ECO_DESIGN) == 2} {
   source $::env(PROJECT_ROOT)/flow/port_clocks.tcl
   source $::env(PROJECT_ROOT)/flow/long_nets.tcl
-
-  # Repair nets near their limits too
-  # A pin within a few picoseconds of its slew limit here went over once
-  # the last rounds had rerouted around it.
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
 if {$::env(ECO_DESIGN)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose

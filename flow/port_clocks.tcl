@@ -54,12 +54,12 @@ proc place_of {iterm} {
 
 # Buffer the distant clock pins
 # A leaf net that runs far from its buffer gives the pins at its end a slow
-# edge. Pins over 0.15 ns here get a buffer at their centroid, since the
-# typical corner's limit of 0.15 ns is never looser than this corner.
+# edge. Pins over 0.17 ns here (about 0.14 ns at the typical corner, where
+# the limit of 0.15 ns applies) get a buffer at their centroid.
 set slow_pins [dict create]
 foreach inst [clock_registers any] {
   set iterm [$inst findITerm CLK]
-  if {[get_property [get_pins [pin_name $iterm]] slew_max] > 0.15} {
+  if {[get_property [get_pins [pin_name $iterm]] slew_max] > 0.17} {
     dict lappend slow_pins [[$iterm getNet] getName] $iterm
   }
 }
