@@ -99,3 +99,65 @@ func constraints).
 The port figures are scaled by the early derate of 0.95, as sign-off
 reports them. In the second trial one leaf could not move because its
 upper net was full, so the step now climbs further.
+
+Last two rounds again
+---------------------
+
+Run ``make_signoff`` (``runs/make_signoff.rst``) left clock pin slew at
+191.87 ps on the 5 registers of one SPI leaf, because the clock slew step
+took only ``adc_clk``'s registers. Run ``fix_nets`` took that run's database
+after its fourth round and ran the slow nets and fast nets rounds again
+with the step on every clock (commit 3c4afa0), then the seal ring, fill and
+the full sign-off run:
+
+::
+
+   port clocks: 5 clock pins of clknet_3_0_0_u_core.spi_clk_regs buffered at (1213.8, 842.6)
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_bank_ram2.u_macro/A_MEN 0.6063 ns (at most 0.5952)
+   fail slew/func/typ_1p20V_25C: 158.09 ps (at most 150), u_core.u_sweep_corrector.first_word_current[12]$_DFFE_PP_/CLK;
+        3 of 5380 pins over
+   SIGNOFF FAIL ofdr_chip (not signed off): 28 passed; failed: electrical; open: clocks
+
+Electrical failed because its pending row was written after the run had
+started. A run of electrical, clocks and slack alone on the same database,
+with the pending list of this commit, reads both misses as open:
+
+::
+
+   OPEN  electrical   25 of 28 items passed, 103 s
+   PASS  slack        63 of 63 items passed, 103 s
+   OPEN  clocks       18 of 21 items passed, 155 s
+
+In the full run setup was +0.358 ns and hold +0.017 ns, port registers 0.431 ns
+from the mean at the slow corner, DRC and LVS clean. The SPI leaf was
+mended, but three corrector pins that read under the step's 0.17 ns
+threshold at the slow corner ended at 158 ps typical, and one SRAM enable
+that sat just under its limit went 11 ps over after the reroute.
+
+Run ``fix2`` tried a 0.15 ns threshold and a slew and capacitance repair
+with a 10% margin in the slow nets round. The repair stopped twice, with
+the margin repair before and after the long-net buffers:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_121085_/Y' and net '_030141_'
+        at grid (1486800, 2257200): found route to 2 pins, expected 3
+
+The global-route estimate of that round's input reaches only two of the
+net's three pins, so the repair cannot run on global-route parasitics
+there. Both changes were taken back. They wait for a run that repairs the
+margin with the SPEF alone, or mends the route of that net first.
+
+.. table:: Sign-off of the last runs
+
+   =========================================  ======================  ======================
+   Item                                       ``make_signoff``        ``fix_nets``
+   =========================================  ======================  ======================
+   setup, worst                               +0.347 ns               +0.358 ns
+   hold, worst                                +0.019 ns               +0.017 ns
+   port registers from the mean, func slow    0.427 ns                0.431 ns
+   port registers from the mean, shift        0.813 ns                0.817 ns
+   clock pin slew, typical                    191.87 ps, 5 pins       158.09 ps, 3 pins
+   slew over the limit, slow                  none                    1 pin, 0.6063 ns
+   DRC, LVS, rtl                              pass                    pass
+   =========================================  ======================  ======================

@@ -17,3 +17,5 @@ eco_four,full RTL TAPS 3 root gates at the core centre,6 final after four ECO ro
 eco_nets,full RTL TAPS 3 root gates at the core centre,6 final after six ECO rounds; sealed and filled; full sign-off (FAIL),-0.250 (signoff func slow),-0.528,+0.049 (signoff all modes and corners),0.10,0 (router); sign-off DRC and LVS clean,3166275,905309,eco.rst
 bal,full RTL TAPS 3 root gates at the core centre,ECO trial rounds on the root_gates database (slow round with placement estimates; then global-route estimates; fast shift round stopped with DRT-0352),-1.188 / -0.37 (one-corner session after the slow round),not measured,not measured,0.10,0 (router),3166275,not measured,eco_balance.rst
 make_signoff,full RTL TAPS 3 root gates at the core centre,make signoff from a clean checkout of c345f3b: flow; six ECO rounds with clock balance; sealed and filled; full sign-off (FAIL on stale pending rows and 5 clock pins at 191.87 ps),+0.347 (signoff func slow),0.000,+0.019 (signoff all modes and corners),0.10,0 (router); sign-off DRC and LVS clean,3166275,908818,make_signoff.rst
+fix_nets,full RTL TAPS 3 root gates at the core centre,make_signoff's first four ECO rounds then slow nets and fast nets again at 3c4afa0; sealed and filled; full sign-off (FAIL: 1 SRAM enable 11 ps over slew; clock slew open),+0.358 (signoff func slow),0.000,+0.017 (signoff all modes and corners),0.10,0 (router); sign-off DRC and LVS clean,3166275,908728,eco_balance.rst
+fix2,full RTL TAPS 3 root gates at the core centre,slow nets round with a margin repair (failed twice with RSZ-0074 on a global route of net _030141_),not timed,not timed,not timed,0.10,not routed,3166275,not measured,eco_balance.rst

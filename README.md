@@ -17,7 +17,9 @@ leaf, against 150 ps. The command printed SIGNOFF FAIL, since the pending list
 of that commit also held four rows of misses that the run had closed. Run
 `fix_nets` repeated the last two ECO rounds with the clock slew step on every
 clock. It left 3 pins at 158.09 ps and one SRAM enable 11 ps over its slew
-limit. The partial-load power target is missed. Each miss stands in
+limit. Its full run passed the other 28 checks, and with this commit's
+pending list both misses read as open. The partial-load power target is
+missed. Each miss stands in
 `signoff/pending`. The RTL is frozen from commit 21205e1 (doc/plan.rst,
 Floorplan).
 
