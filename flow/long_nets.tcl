@@ -37,6 +37,56 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
+# Macro inputs near their limit
+# The SRAMs' inputs allow 0.595 ns at the slow corner. Sign-off's slow
+# extraction read bank_ram2's A_MEN at 0.606 ns where this session's SPEF
+# kept it under the limit (run fix_nets), and 20 more SRAM inputs read
+# 0.52 to 0.595 ns there. Each macro input over 0.5 ns here gets a buffer
+# of its own in front of it, which leaves the rest of its net alone.
+set macro_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] eq "PAD" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "" && [get_property $pin slew_max] > 0.5} {
+      dict lappend macro_pins [$net getName] $iterm
+    }
+  }
+}
+set macro_count 0
+dict for {net_name iterms} $macro_pins {
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set x [expr {$sum_x / [llength $iterms] / $dbu}]
+  set y [expr {$sum_y / [llength $iterms] / $dbu}]
+  set tag [string map {. _ [ _ ] _ $ _ / _ \\ {}} $net_name]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $pins \
+    -location [list $x $y] -buffer_name macro_input_$tag -net_name macro_input_$tag
+  puts [format "long nets: %d macro inputs of %s buffered at (%.1f, %.1f)" [llength $pins] $net_name $x $y]
+  incr macro_count
+}
+puts "long nets: $macro_count nets into macro inputs over 0.5 ns buffered"
+
 # Buffer each net
 set count 0
 foreach net_name [dict keys $nets] {

@@ -54,12 +54,26 @@ proc place_of {iterm} {
 
 # Buffer the distant clock pins
 # A leaf net that runs far from its buffer gives the pins at its end a slow
-# edge. Pins over 0.17 ns here (about 0.14 ns at the typical corner, where
-# the limit of 0.15 ns applies) get a buffer at their centroid.
+# edge. Sign-off's slow extraction reads about 15% more slew on these pins
+# than this session's SPEF: three corrector pins read 0.197 ns there and
+# 0.158 ns at the typical corner, against the limit of 0.15 ns, and were
+# not over 0.17 ns here (run fix_nets). Register and clock gate pins over
+# 0.15 ns here (about 0.12 ns at the typical corner) get a buffer at their
+# centroid, or halfway to it from the driver when that is over 300 um away.
+# The clock gates are included because one root gate read 0.52 ns at its
+# clock pin at the slow corner (run fix_nets), 556 um from its leaf buffer.
 set slow_pins [dict create]
-foreach inst [clock_registers any] {
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
   set iterm [$inst findITerm CLK]
-  if {[get_property [get_pins [pin_name $iterm]] slew_max] > 0.17} {
+  set pin [get_pins -quiet [pin_name $iterm]]
+  if {$pin eq "" || ![llength [get_property $pin clocks]] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  if {[get_property $pin slew_max] > 0.15} {
     dict lappend slow_pins [[$iterm getNet] getName] $iterm
   }
 }
@@ -76,6 +90,16 @@ dict for {net_name iterms} $slow_pins {
   }
   set x [expr {$sum_x / [llength $iterms] / $dbu}]
   set y [expr {$sum_y / [llength $iterms] / $dbu}]
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [place_of $driver] driver_x driver_y
+    set driver_x [expr {double($driver_x) / $dbu}]
+    set driver_y [expr {double($driver_y) / $dbu}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 300} {
+      set x [expr {($x + $driver_x) / 2.0}]
+      set y [expr {($y + $driver_y) / 2.0}]
+    }
+  }
   set tag clock_slew_$count
   insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] -load_pins $pins \
     -location [list $x $y] -buffer_name $tag -net_name $tag
