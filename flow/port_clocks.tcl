@@ -58,10 +58,13 @@ proc place_of {iterm} {
 # than this session's SPEF: three corrector pins read 0.197 ns there and
 # 0.158 ns at the typical corner, against the limit of 0.15 ns, and were
 # not over 0.17 ns here (run fix_nets). Register and clock gate pins over
-# 0.15 ns here (about 0.12 ns at the typical corner) get a buffer at their
-# centroid, or halfway to it from the driver when that is over 300 um away.
-# The clock gates are included because one root gate read 0.52 ns at its
-# clock pin at the slow corner (run fix_nets), 556 um from its leaf buffer.
+# 0.15 ns here (about 0.12 ns at the typical corner) get a buffer. Where
+# the farthest of a net's slow pins lies over 300 um from the driver, that
+# pin and the slow pins within 100 um of it get one halfway from the
+# driver, which also takes the long wire off the rest of the net;
+# otherwise the slow pins get one at their centroid. The clock gates are
+# included because one root gate read 0.52 ns at its clock pin at the slow
+# corner (run fix_nets), 556 um from its leaf buffer.
 set slow_pins [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -79,31 +82,50 @@ foreach inst [$block getInsts] {
 }
 set count 0
 dict for {net_name iterms} $slow_pins {
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [place_of $driver] driver_x driver_y
+  set far_distance 0
+  foreach iterm $iterms {
+    lassign [place_of $iterm] x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if {$distance > $far_distance} {
+      set far_distance $distance
+      set far_x $x
+      set far_y $y
+    }
+  }
+  set group {}
+  foreach iterm $iterms {
+    lassign [place_of $iterm] x y
+    if {$far_distance <= 300 || (abs($x - $far_x) + abs($y - $far_y)) / double($dbu) <= 100} {
+      lappend group $iterm
+    }
+  }
   set sum_x 0.0
   set sum_y 0.0
   set pins {}
-  foreach iterm $iterms {
+  foreach iterm $group {
     lassign [place_of $iterm] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     lappend pins [pin_name $iterm]
   }
-  set x [expr {$sum_x / [llength $iterms] / $dbu}]
-  set y [expr {$sum_y / [llength $iterms] / $dbu}]
-  set driver [[$block findNet $net_name] getFirstOutput]
-  if {$driver ne "NULL"} {
-    lassign [place_of $driver] driver_x driver_y
-    set driver_x [expr {double($driver_x) / $dbu}]
-    set driver_y [expr {double($driver_y) / $dbu}]
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 300} {
-      set x [expr {($x + $driver_x) / 2.0}]
-      set y [expr {($y + $driver_y) / 2.0}]
-    }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  if {$far_distance > 300} {
+    set x [expr {($x + $driver_x) / 2.0}]
+    set y [expr {($y + $driver_y) / 2.0}]
   }
+  set x [expr {$x / $dbu}]
+  set y [expr {$y / $dbu}]
   set tag clock_slew_$count
   insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] -load_pins $pins \
     -location [list $x $y] -buffer_name $tag -net_name $tag
-  puts [format "port clocks: %d clock pins of %s buffered at (%.1f, %.1f)" [llength $pins] $net_name $x $y]
+  puts [format "port clocks: %d of %d slow clock pins of %s buffered at (%.1f, %.1f), the farthest %.0f um from the driver" \
+    [llength $pins] [llength $iterms] $net_name $x $y $far_distance]
   incr count
 }
 report_worst_slack -max
