@@ -19,3 +19,5 @@ bal,full RTL TAPS 3 root gates at the core centre,ECO trial rounds on the root_g
 make_signoff,full RTL TAPS 3 root gates at the core centre,make signoff from a clean checkout of c345f3b: flow; six ECO rounds with clock balance; sealed and filled; full sign-off (FAIL on stale pending rows and 5 clock pins at 191.87 ps),+0.347 (signoff func slow),0.000,+0.019 (signoff all modes and corners),0.10,0 (router); sign-off DRC and LVS clean,3166275,908818,make_signoff.rst
 fix_nets,full RTL TAPS 3 root gates at the core centre,make_signoff's first four ECO rounds then slow nets and fast nets again at 3c4afa0; sealed and filled; full sign-off (FAIL: 1 SRAM enable 11 ps over slew; clock slew open),+0.358 (signoff func slow),0.000,+0.017 (signoff all modes and corners),0.10,0 (router); sign-off DRC and LVS clean,3166275,908728,eco_balance.rst
 fix2,full RTL TAPS 3 root gates at the core centre,slow nets round with a margin repair (failed twice with RSZ-0074 on a global route of net _030141_),not timed,not timed,not timed,0.10,not routed,3166275,not measured,eco_balance.rst
+eco_t1,full RTL TAPS 3 root gates at the core centre,six ECO rounds of 9077880 on a copy of make_signoff's flow database; sealed and filled; signoff --only slack clocks electrical (hold -0.048 shift fast; 2 SRAM inputs over slew; clock slew closed),+0.302 (signoff func slow),0.000,-0.048 (signoff shift fast),0.10,not run,3166275,909666,make_signoff2.rst
+make_signoff2,full RTL TAPS 3 root gates at the core centre,make signoff from a clean checkout of 9077880: flow; six ECO rounds; sealed and filled; full sign-off (FAIL: hold -0.048 ns shift fast; 2 SRAM inputs over slew; stale clock slew row),+0.302 (signoff func slow),0.000,-0.048 (signoff shift fast),0.10,0 (router); sign-off DRC and LVS clean,3166275,909666,make_signoff2.rst

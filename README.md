@@ -9,23 +9,22 @@ optical-frequency grid with Farrow interpolators. Resampled pairs leave on a
 79 pads and seven SRAM macros, on a die of 2,240 x 2,840 um.
 
 It is **not signed off**. `make signoff` ran from a clean checkout of commit
-c345f3b (run `make_signoff`): the flow to GDS, the six ECO rounds, seal ring
-and fill, the full sign-off run and the project's own scripts. Every setup,
-hold, port-skew, slew, capacitance, DRC, LVS and RTL check passed. Clock pin
-slew at the typical corner did not: 191.87 ps on the 5 registers of one SPI
-leaf, against 150 ps. The command printed SIGNOFF FAIL, since the pending list
-of that commit also held four rows of misses that the run had closed. Run
-`fix_nets` repeated the last two ECO rounds with the clock slew step on every
-clock. It left 3 pins at 158.09 ps and one SRAM enable 11 ps over its slew
-limit. Its full run passed the other 28 checks, and with this commit's
-pending list both misses read as open. The partial-load power target is
-missed. Each miss stands in
+9077880 with an empty `HOME` (run `make_signoff2`): the flow to GDS, the six
+ECO rounds, seal ring and fill, the full sign-off run and the project's own
+scripts. Setup, port skew, clock pin slew, capacitance, DRC, LVS and the RTL
+check passed. Two misses remain in the command's checks: one hold path in
+shift mode at the fast corner (-0.048 ns, from `spi_cs_n` to the SPI clock
+gate) and two SRAM BIST address pins of `hist_ram` 8 ps over their slew limit
+at the slow corner. The command printed SIGNOFF FAIL, since the pending list
+of that commit still held the clock slew row that the run closed; the list is
+now brought to the run, and with it these misses read as open (runs/make_signoff2.rst).
+The partial-load power target is missed. Each miss stands in
 `signoff/pending`. The RTL is frozen from commit 21205e1 (doc/plan.rst,
 Floorplan).
 
 <img src="runs/routed.png" width="360" alt="routed ofdr_chip">
 
-The routed core (run `make_signoff`): `hist_ram` on the north edge, the four
+The routed core (run `make_signoff2`): `hist_ram` on the north edge, the four
 corrector banks in the middle with the root clock gates between the pairs,
 `align_ram` at the west and `obuf_ram` at the south-east, inside the pad
 ring. The pads themselves are left out of the picture; `runs/pad_map.png`
@@ -33,10 +32,10 @@ shows them.
 
 ## Targets and results
 
-Figures of the layout come from run `make_signoff`, which `make signoff` built
-from a clean checkout of commit c345f3b (runs/make_signoff.rst), unless the
-row says otherwise. Run `fix_nets` repeated its last two ECO rounds with the
-clock slew step of commit 3c4afa0 (runs/eco_balance.rst).
+Figures of the layout come from run `make_signoff2`, which `make signoff`
+built from a clean checkout of commit 9077880 (runs/make_signoff2.rst), unless
+the row says otherwise. Run `make_signoff` is the earlier full run, of commit
+c345f3b (runs/make_signoff.rst).
 
 | Target | Limit | Measured | Run or script | State |
 | --- | --- | --- | --- | --- |
@@ -45,16 +44,16 @@ clock slew step of commit 3c4afa0 (runs/eco_balance.rst).
 | Testbench on RTL and both netlists | 12 runs pass | 12 of 12; gate-level from 3 random starts and all ones | sign-off bench and gatesim | met |
 | Coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | sign-off coverage | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 (exactly at the bar) | sign-off mutants | met |
-| Setup and hold in every mode at slow, typical and fast | no negative slack | setup +0.347 ns, hold +0.019 ns (both func, slow); every recovery and removal check met | sign-off slack | met |
-| Port registers | within 0.5 ns of the mean arrival (1.2 ns in shift) | 0.427 ns (func, slow), 0.813 ns in shift | sign-off clocks | met |
-| Clock pin slew | 150 ps at the typical corner | 191.87 ps on 5 SPI pins; 158.09 ps on 3 pins in run `fix_nets` | sign-off clocks | open |
-| Slew, capacitance, fanout | Liberty's limits | none over; in run `fix_nets` one SRAM enable at 0.6063 ns against 0.5952 | sign-off electrical | met in `make_signoff`, open in `fix_nets` |
-| Static IR drop | 1.6% at full load | 0.404% (4.85 mV) at 118.4 mW | sign-off ir | met |
+| Setup and hold in every mode at slow, typical and fast | no negative slack | setup +0.302 ns (func, slow); hold -0.048 ns on one path in shift at the fast corner, +0.023 ns in func; every recovery and removal check met | sign-off slack | open (one hold path) |
+| Port registers | within 0.5 ns of the mean arrival (1.2 ns in shift) | within 0.5 ns in func, 0.813 ns in shift | sign-off clocks | met |
+| Clock pin slew | 150 ps at the typical corner | 106.59 ps (191.87 ps in run `make_signoff`) | sign-off clocks | met |
+| Slew, capacitance, fanout | Liberty's limits | 2 `hist_ram` BIST address pins at 0.6027 ns against 0.5952 (slow); capacitance and fanout within | sign-off electrical | open (2 pins) |
+| Static IR drop | 1.6% at full load | 0.411% (4.93 mV) at 118.5 mW | sign-off ir | met |
 | DRC with density, LVS | clean | DRC clean (Pad.fR markers inside the kit's pad cells not counted); LVS clean | sign-off drc, lvs | met |
 | Routing, antennas | clean, signals on Metal1 to Metal5 | 0 violations, 0 antenna faults | sign-off routing, antenna | met |
 | Equivalence | final netlist equal to synthesis | proved | sign-off equiv | met |
 | Final netlist against the RTL | every register | passed; 375 of 17,829 points rest on 64 random runs of 20,000 cycles, because synthesis widens the CORDIC stage arrays under other names (runs/rtl_check.rst) | sign-off rtl | met |
-| Idle and partial standard-cell power | at most 15% and 55% of full load | idle 4.4%, partial 58.6% | `scripts/power_workloads.py` | open (partial) |
+| Idle and partial standard-cell power | at most 15% and 55% of full load | idle 4.5%, partial 58.6% | `scripts/power_workloads.py` | open (partial) |
 | Clock gating | at least 90% of flops | 97.0% (5,219 of 5,380) | `scripts/gating_share.py` on the final database | met |
 | Scan shift through every chain | all chains | 8 chains of 672 to 673 flops shift, load, capture and unload exactly | `scripts/scan_shift.py` on the final netlist | met |
 | Memory BIST on the final netlist | all seven macros pass; a planted fault is reported | BIST_RESULT 0x100 clean, exactly bit 5 with a stuck bit in `bank_ram2` | `scripts/bist_netlist.py` | met |
@@ -63,7 +62,7 @@ clock slew step of commit 3c4afa0 (runs/eco_balance.rst).
 
 The IR map at full load is `runs/ir_map.png`, the pad map `runs/pad_map.png`
 and the workload power table `runs/power_workloads.rst`, all from run
-`make_signoff`. Every open item stands in `signoff/pending` with its figure
+`make_signoff2`. Every open item stands in `signoff/pending` with its figure
 and cause.
 
 ## Layout of the repository
@@ -95,7 +94,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: lock, design, bench, coverage and mutants; unit tests; the four-state simulation; synthesis and placement; the floorplan and gating checks; the early sign-off run |
-| `make signoff` | from a clean checkout: flow to GDS, the six ECO rounds, seal ring and fill, the full sign-off run and the project's own scripts, with a summary in `build/flow/signoff_all/summary.txt` (3 hours 50 minutes on 8 threads in run `make_signoff`) |
+| `make signoff` | from a clean checkout: flow to GDS, the six ECO rounds, seal ring and fill, the full sign-off run and the project's own scripts, with a summary in `build/flow/signoff_all/summary.txt` (about 4 hours on 8 threads in run `make_signoff2`, sharing the machine with a second job) |
 | `make gds`, `make eco`, `make finish-gds` | the stages of `make signoff` one at a time |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist and SDC in `build/flow/handoff` |
 | `make eco-timing` | worst paths of the repaired database one corner at a time |
