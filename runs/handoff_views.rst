@@ -170,3 +170,12 @@ seconds and printed ``check_views: PASS, 12 views read back``: the GDS and its
 top cell in KLayout, the LEF (2,240 x 2,840 um, 63 signal and 4 supply pins)
 and the netlist (61,955 instances) in OpenROAD, the three Liberty models, the
 three SPEF (59,512 nets each) and the three SDC in OpenSTA.
+
+Views of run make_release3
+--------------------------
+
+In the clone of the release run ``make_release3``, after ``make signoff``,
+``make handoff NUM_CORES=8`` wrote the 12 views (307,885,199 bytes) and
+``make check-views`` printed ``check_views: PASS, 12 views read back`` with
+the same figures as above. The views equal those of run ``make_release2``
+but for dates in the SPEF and GDS headers (runs/make_release3.rst).

@@ -122,3 +122,6 @@ same clone (runs/handoff_views.rst).
 Release 1.0 is not marked: the run was paused and moved one commit forward
 before round ``slow_fix``, so it is not one ``make signoff`` from a clean
 checkout of the release commit, which the release asks for.
+Run ``make_release3`` (runs/make_release3.rst) is that clean run, of commit
+0987851; its databases are byte-identical to this run's, and release 1.0
+was marked from it.

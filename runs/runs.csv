@@ -44,3 +44,4 @@ t5,full RTL TAPS 3 (database of trial t3f),final report and signoff --only timin
 t6,full RTL TAPS 3 (database of trial t3g),final report and signoff --only timing: every timing check met (only the emptied pending rows failed),+0.275 (signoff),0,+0.095 (signoff),0.10,0 (router),3166275,not measured,eco_fix.rst
 ir_bad,full RTL TAPS 3 (database of make_release),scripts/ir_map.py on full-load activity with DURATION cut 8 and 40 times: FAIL as it must,not timed,not timed,not timed,0.10,not run,3166275,not measured,ir_map_fail.rst
 make_release2,full RTL TAPS 3 with the two-edge irq; Metal5 core straps; split clock leaves; eight ECO rounds,make signoff in a clone of f61612b moved to 3f987f3 before round slow_fix (paused 16 min); sealed and filled; SIGNOFF PASS (28 passed) and signoff --release PASS (29 passed); own scripts and hand-off views pass; DRC and LVS clean,+0.353 (signoff func slow; worst +0.275 func fast),0,+0.095 (signoff),0.10,0 (router); sign-off DRC and LVS clean,3166275,922357,make_release2.rst
+make_release3,full RTL TAPS 3 with the two-edge irq; Metal5 core straps; split clock leaves; eight ECO rounds (commit 0987851),make signoff from a clean clone run once from start to end; every database byte-identical to make_release2's; SIGNOFF PASS (28 passed) and signoff --release PASS (29 passed); own scripts and hand-off views pass; DRC and LVS clean,+0.353 (signoff func slow; worst +0.275 func fast),0,+0.095 (signoff),0.10,0 (router); sign-off DRC and LVS clean,3166275,922357,make_release3.rst

@@ -8,38 +8,34 @@ optical-frequency grid with Farrow interpolators. Resampled pairs leave on a
 16-bit bus with a forwarded clock. The chip is built flat in IHP SG13G2 with
 79 pads and seven SRAM macros, on a die of 2,240 x 2,840 um.
 
-**Sign-off: SIGNOFF PASS** (run `make_release2`, runs/make_release2.rst):
-`make signoff` on 8 threads printed `SIGNOFF PASS ofdr_chip: 28 passed; not
-applicable: lock, frozen, rebuilt, levels, faults, record`, and every one of
-the project's own scripts passed on its database. The run began as a clone of
-commit f61612b; it was paused after the sixth ECO round and moved to commit
-3f987f3 before the seventh (the two differ only in files read from the
-seventh round on), so it is not to the letter one `make signoff` from a clean
-checkout. Its flow and round databases up to that point are byte-identical to
-those of run `make_release` (and, for the flow and the first two rounds, to
-the clean run `f3`), and its final database to that of trial `t3g` of the
-same scripts (runs/eco_fix.rst). Later commits change only documents, records, pictures,
-`runs/signoff.csv` and comments in flow scripts.
-
-In the same clone, `signoff run --release` then printed `SIGNOFF PASS
-ofdr_chip: 29 passed` (its record check met the figures of the run before it).
-Release 1.0 is not marked and not tagged: it waits for one uninterrupted
-`make signoff` from a clean checkout of the release commit.
+**Sign-off: SIGNOFF PASS. Release 1.0: design and flow of commit 0987851;
+tag `v1.0` marks the commit that adds this run's records to it.**
+Run `make_release3` (runs/make_release3.rst) is `make signoff` from a clean
+checkout of commit 0987851 with an empty `HOME`, on 8 threads, run once from
+start to end: it printed `SIGNOFF PASS ofdr_chip: 28 passed; not applicable:
+lock, frozen, rebuilt, levels, faults, record`, and every one of the
+project's own scripts passed on its database. In the same clone,
+`signoff run --release` printed `SIGNOFF PASS ofdr_chip: 29 passed`, and the
+hand-off views were written and read back. Each of its databases is
+byte-identical to that of the earlier run `make_release2`
+(runs/make_release2.rst). The commits after 0987851 change only documents
+and records.
 
 <img src="runs/routed.png" width="360" alt="routed ofdr_chip">
 
-The routed core (run `make_release2`): `hist_ram` on the north edge, the four
-corrector banks in the middle with the root clock gates between the pairs,
-`align_ram` at the west and `obuf_ram` at the south-east, inside the pad
-ring. The pads themselves are left out of the picture; `runs/pad_map.png`
+The routed core (runs `make_release2` and `make_release3`, byte-identical):
+`hist_ram` on the north edge, the four corrector banks in the middle with the
+root clock gates between the pairs, `align_ram` at the west and `obuf_ram` at
+the south-east, inside the pad ring. The pads themselves are left out of the picture; `runs/pad_map.png`
 shows them.
 
 ## Targets and results
 
-Figures come from run `make_release2` (design and flow of commit 3f987f3,
-runs/make_release2.rst), from its sign-off run and from the project's
-scripts on its database, unless the row says otherwise. Run `make_release`
-is the run before it, of commit 21c851a (runs/make_release.rst).
+Figures come from run `make_release3` (commit 0987851, runs/make_release3.rst),
+from its sign-off run and from the project's scripts on its database, unless
+the row says otherwise. Its databases and figures equal those of run
+`make_release2` (runs/make_release2.rst), whose pictures and tables in
+runs/ therefore stand for both.
 
 | Target | Limit | Measured | Run or script | State |
 | --- | --- | --- | --- | --- |
@@ -61,26 +57,24 @@ is the run before it, of commit 21c851a (runs/make_release.rst).
 | Memory BIST on the final netlist | all seven macros pass; a planted fault is reported | BIST_RESULT 0x100 clean, exactly bit 5 with a stuck bit in `bank_ram2` | `scripts/bist_netlist.py` | met |
 | No control output unknown after reset | four-state simulation | every control output 0 or 1 from cycle 3 | `scripts/four_state.py` | met |
 | `irq` two-cycle path | proved | proved by k-induction (run `irq_proof`) | `make irq-proof` | met |
-| Hand-off views | written and read back | 12 views (294 MB) written by `make handoff` and read back by `make check-views` (PASS) in the clone of run `make_release2`: GDS, LEF, netlist, Liberty and SPEF at slow, typical and fast, three SDC | `make handoff`, `make check-views` | met |
+| Hand-off views | written and read back | 12 views (294 MB) written by `make handoff` and read back by `make check-views` (PASS) in the clone of run `make_release3`: GDS, LEF, netlist, Liberty and SPEF at slow, typical and fast, three SDC | `make handoff`, `make check-views` | met |
 | Planned size | first synthesis at TAPS = 3, about 47,400 logic cells (first estimate about 32,000) | 47,375 logic cells after synthesis (doc/plan.rst, Sizing) | synthesis | met |
 
 The IR map at full load is `runs/ir_map.png`, the pad map `runs/pad_map.png`
 and the workload power table `runs/power_workloads.rst`, all from run
-`make_release2`. The package and board view of the chip is doc/integration.rst.
+`make_release3` (equal to those of run `make_release2`). The package and
+board view of the chip is doc/integration.rst.
 
 ## Open items
 
 Nothing is open at sign-off; `signoff/pending` is empty. These weaknesses
 stand:
 
-- The run that signed off was paused after the sixth ECO round and moved
-  forward one commit before the seventh (runs/make_release2.rst). No single
-  `make signoff` from a clean checkout of the final commit has been run.
-- The ECO needs eight rounds (about 2 h 20 min on 8 threads). The stages
-  before routing do not see what routing will do on the long nets between
-  units, and the routed-nets round still repairs on placement estimates; its
-  setup repair builds chains of `rebuffer` cells that the last slow round
-  has to thin (runs/eco_fix.rst).
+- The ECO needs eight rounds (about 2 h 5 min on 8 threads in run
+  `make_release3`). The stages before routing do not see what routing will
+  do on the long nets between units, and the routed-nets round still
+  repairs on placement estimates; its setup repair builds chains of
+  `rebuffer` cells that the last slow round has to thin (runs/eco_fix.rst).
 - The margins of the last slow round (SRAM outputs over 56 of 64 fF, nets
   over 270 of 300 fF, chain heads over 0.45 of 0.5 ns) were set from the
   misses of trial runs, not derived. The bus hold at the slow corner rests
