@@ -45,3 +45,9 @@ t6,full RTL TAPS 3 (database of trial t3g),final report and signoff --only timin
 ir_bad,full RTL TAPS 3 (database of make_release),scripts/ir_map.py on full-load activity with DURATION cut 8 and 40 times: FAIL as it must,not timed,not timed,not timed,0.10,not run,3166275,not measured,ir_map_fail.rst
 make_release2,full RTL TAPS 3 with the two-edge irq; Metal5 core straps; split clock leaves; eight ECO rounds,make signoff in a clone of f61612b moved to 3f987f3 before round slow_fix (paused 16 min); sealed and filled; SIGNOFF PASS (28 passed) and signoff --release PASS (29 passed); own scripts and hand-off views pass; DRC and LVS clean,+0.353 (signoff func slow; worst +0.275 func fast),0,+0.095 (signoff),0.10,0 (router); sign-off DRC and LVS clean,3166275,922357,make_release2.rst
 make_release3,full RTL TAPS 3 with the two-edge irq; Metal5 core straps; split clock leaves; eight ECO rounds (commit 0987851),make signoff from a clean clone run once from start to end; every database byte-identical to make_release2's; SIGNOFF PASS (28 passed) and signoff --release PASS (29 passed); own scripts and hand-off views pass; DRC and LVS clean,+0.353 (signoff func slow; worst +0.275 func fast),0,+0.095 (signoff),0.10,0 (router); sign-off DRC and LVS clean,3166275,922357,make_release3.rst
+c7_gap,full RTL TAPS 3 (databases of make_release2),routed flow database timed on its slow SPEF and on placement estimates; 5_1_grt.odb on global-route estimates; detours and layer fit from its DEF and SPEF,-5.242 (extracted; -0.020 placement estimates; -2.187 global-route estimates),-97.72 (extracted),-0.071 (extracted),0.10,0 (router),3166275,not measured,flow_convergence.rst
+c7a,full RTL TAPS 3 (make_release2's clock tree database); global route with fitted layer values and setup-only repair after it,final report of the routed flow database (6 threads),-0.383 (extracted; 4 endpoints),-0.59 (extracted),-0.020 (extracted),0.10,0 (router),3166275,not measured,flow_convergence.rst
+c7b,c7a's routed database,first four ECO rounds; signoff --only timing: setup met; output hold -0.236; slew 9 and capacitance 13 pins; port skew 0.596,+0.085 (signoff),0,-0.236 output hold (signoff),0.10,0 (router),3166275,not measured,flow_convergence.rst
+base4,make_release2's fast_shift database (four ECO rounds),signoff --only timing for comparison with c7b: setup -1.147; output hold -0.403; slew 17 and capacitance 19 pins; port skew 0.514,-1.147 (signoff),-3.625 (signoff),-0.403 output hold (signoff),0.10,0 (router),3166275,not measured,flow_convergence.rst
+c7c,c7b's database,rounds slow_nets and fast_nets; signoff --only timing: shift hold -0.209; output hold -0.005; B_DOUT[19] 68.0 fF; port skew 0.550,+0.032 (signoff),0,-0.209 shift hold (signoff),0.10,0 (router),3166275,not measured,flow_convergence.rst
+c7d,c7c's database,rounds slow_fix and fast_fix; signoff --only timing: shift hold -0.207 (scan_en to spi_reset_sync); slew 6 pins at 2.569 ns; clocks pass,+0.170 (signoff),0,-0.207 shift hold (signoff),0.10,0 (router),3166275,not measured,flow_convergence.rst

@@ -19,7 +19,8 @@ project's own scripts passed on its database. In the same clone,
 hand-off views were written and read back. Each of its databases is
 byte-identical to that of the earlier run `make_release2`
 (runs/make_release2.rst). The commits after 0987851 change only documents
-and records.
+and records, and add a flow trial in `flow/trials/converge/` that
+`make signoff` does not run (runs/flow_convergence.rst).
 
 <img src="runs/routed.png" width="360" alt="routed ofdr_chip">
 
@@ -71,10 +72,17 @@ Nothing is open at sign-off; `signoff/pending` is empty. These weaknesses
 stand:
 
 - The ECO needs eight rounds (about 2 h 5 min on 8 threads in run
-  `make_release3`). The stages before routing do not see what routing will
-  do on the long nets between units, and the routed-nets round still
-  repairs on placement estimates; its setup repair builds chains of
-  `rebuffer` cells that the last slow round has to thin (runs/eco_fix.rst).
+  `make_release3`). Its cause is known: the corrector banks reach the
+  core's east edge and leave only Metal5, which runs east to west, above
+  them, so nets between logic north and south of a bank pair detour round
+  it (228 nets over 500 um longer than their half-perimeter), and placement
+  estimates read them at their half-perimeter (-0.020 ns against -5.242 ns
+  extracted on the routed flow database). A trial that repairs after global
+  route with layer values fitted to the extraction cut that to -0.383 ns
+  and met setup after four rounds, where the current flow misses it by
+  1.147 ns; with all eight rounds it still missed shift hold by 0.207 ns
+  and slew on 6 pins, so it is not in the flow that `make signoff` runs
+  (runs/flow_convergence.rst).
 - The margins of the last slow round (SRAM outputs over 56 of 64 fF, nets
   over 270 of 300 fF, chain heads over 0.45 of 0.5 ns) were set from the
   misses of trial runs, not derived. The bus hold at the slow corner rests
@@ -97,7 +105,7 @@ stand:
 | `tests/cases/` | vectors written by `tb/gen_cases.py` |
 | `tests/unit/` | unit testbenches against the unit models |
 | `constraints/` | SDC for `func`, `bist`, `shift` and scan capture |
-| `flow/` | OpenROAD-flow-scripts settings, Tcl hooks, the floorplan script and the ECO rounds |
+| `flow/` | OpenROAD-flow-scripts settings, Tcl hooks, the floorplan script and the ECO rounds; `flow/trials/` holds trials that `make signoff` does not run |
 | `scripts/` | the project's own checks, pictures and the sign-off runner |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `doc/` | specification (`plan.rst`), interface, unit sections, integration notes, design review |
