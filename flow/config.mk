@@ -73,14 +73,25 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # antenna values, so flow/macro_diodes.tcl guards their nets first.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/macro_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# The repair after global routing added 5 hold buffers to the 2,036 hold
-# misses that it saw, and its incremental route then overflowed (run
-# grt_repair), so it is skipped. Setup is repaired after the tree, and hold at
-# the port registers one corner at a time on the routed database (flow/eco.tcl).
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global route
+# Nets between logic north and south of a corrector bank pair detour round
+# its west end, since the banks reach the core's east edge and only Metal5,
+# which runs east to west, crosses them; placement estimates read such nets
+# at their half-perimeter (run c7_gap, runs/flow_convergence.rst). The
+# global route sees the detours, so the step after it repairs slew,
+# capacitance and setup on its estimates, with layer values fitted to the
+# extraction (flow/layer_rc.tcl) and a setup margin of 0.2 ns for detailed
+# routing. Its hold repair is left out (flow/grt_repair.tcl): it met some
+# 2,000 endpoints on scan-enable pins and its incremental route overflowed
+# (run grt_repair), so hold is repaired one corner at a time on the routed
+# database (flow/eco.tcl). In run c7a this cut the routed database's setup
+# miss from -5.242 to -0.383 ns.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+export GRT_SETUP_MARGIN = 0.2
+export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Detailed route and fill

@@ -4,16 +4,16 @@
 # slow corner in functional mode (port clocks, slew, capacitance, setup and
 # hold), then hold in shift mode, then the fast corner in both modes, then
 # the port clocks again and the routed nets over their limits, and hold at
-# the fast corner once more; last a slow round that thins chains of repair
-# buffers, sizes for setup and buffers what lies near its limits, and a fast
-# hold round after it. Each round reads a SPEF written from its input in a
-# session of its own.
+# the fast corner once more; then a slow round that thins chains of repair
+# buffers, sizes for setup and buffers what lies near its limits, a fast
+# hold round after it, and last a fast hold round in shift mode. Each round
+# reads a SPEF written from its input in a session of its own.
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ofdr_chip/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/ofdr_chip/eco
 ECO_HOLD_MARGIN ?= 0.1
 ECO_SETUP_MARGIN ?= 0.2
 ECO_SWAP ?=
-ECO_ROUNDS := slow_func slow_shift fast_func fast_shift slow_nets fast_nets slow_fix fast_fix
+ECO_ROUNDS := slow_func slow_shift fast_func fast_shift slow_nets fast_nets slow_fix fast_fix fast_shift_last
 # Capacitance of each corner against the nominal rules, as sign-off extracts it
 ECO_CAP_SCALE_slow := 1.12
 ECO_CAP_SCALE_fast := 0.88
@@ -55,9 +55,11 @@ $(ECO_RESULTS)/fast_shift.odb: $(ECO_RESULTS)/fast_func.odb
 # buffers them from the SPEF and a fast round mends hold after it. With the
 # routed-nets round ahead of the hold rounds, hold cells left two hist_ram
 # BIST address pins at 0.707 ns against 0.595 ns (run eco_t2). Shift mode
-# needs no round after it, since spi_cs_n, whose path to the SPI clock gate
-# missed hold there after the clock buffers of this round (run make_signoff2),
-# is held low by the tester.
+# is timed again by the last round, since this round's buffers can move
+# shift-mode hold: spi_cs_n's path to the SPI clock gate missed hold after
+# its clock buffers (run make_signoff2; the tester now holds spi_cs_n low),
+# and a buffer on scan_en left the SCE pins of spi_reset_sync at -0.207 ns
+# (run c7d).
 $(ECO_RESULTS)/slow_nets.odb: $(ECO_RESULTS)/fast_shift.odb
 	$(call eco_round,slow_nets,$<,$@,slow,$(PROJECT_ROOT)/flow/eco.sdc,2)
 
@@ -75,8 +77,13 @@ $(ECO_RESULTS)/fast_nets.odb: $(ECO_RESULTS)/slow_nets.odb
 $(ECO_RESULTS)/slow_fix.odb: $(ECO_RESULTS)/fast_nets.odb
 	$(call eco_round,slow_fix,$<,$@,slow,$(PROJECT_ROOT)/constraints/func.sdc,3)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/slow_fix.odb
+$(ECO_RESULTS)/fast_fix.odb: $(ECO_RESULTS)/slow_fix.odb
 	$(call eco_round,fast_fix,$<,$@,fast,$(PROJECT_ROOT)/flow/eco.sdc,0)
+
+# Hold in shift mode after the last round that buffers: the fast corner,
+# with the same margin as the other hold rounds.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/fast_fix.odb
+	$(call eco_round,fast_shift_last,$<,$@,fast,$(PROJECT_ROOT)/constraints/shift.sdc,0)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc

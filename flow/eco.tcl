@@ -122,6 +122,11 @@ if {$::env(ECO_DESIGN) == 3} {
   # sign-off of run t5, under the limit in the session. Nets over 270 fF
   # count as over it here, so long_nets buffers them.
   set_max_capacitance 0.27 [current_design]
+  # Slew reads low here in the same way: u_core.u_sweep_corrector.rate_1[11]
+  # had 2.569 ns against 2.507 at sign-off of run c7d, below the limit in
+  # this round. Pins over 2.25 ns, 90% of the cells' limit as for
+  # capacitance, count as over it here.
+  set_max_transition 2.25 [current_design]
   source $::env(PROJECT_ROOT)/flow/long_nets.tcl
   source $::env(PROJECT_ROOT)/flow/macro_outputs.tcl
   report_checks -path_delay max -group_path_count 10 -format end

@@ -4,12 +4,12 @@
 # usage: flow/trials/converge/run.sh FLOW_WORK TRIAL_WORK
 # FLOW_WORK is the build/flow folder of a make signoff run. Its clock tree
 # database is copied to TRIAL_WORK, which then takes global route with the
-# layer values of layer_rc.tcl and the setup repair of grt_repair.tcl,
+# layer values of flow/layer_rc.tcl and the setup repair of flow/grt_repair.tcl,
 # detailed route, fill and the final report (c7a), and the first four ECO
 # rounds of flow/eco.mk (c7b), all on 6 threads; with ROUNDS=0 in the
 # environment it stops after the final report. Run from the repository
-# root. The flow's own settings are untouched: the trial's are given on the
-# command line of the stock flow.
+# root. The trial's settings were given on the command line of the stock
+# flow; flow/config.mk has since taken them over, so they now repeat it.
 set -eu
 SRC=$1; W=$2; P=$(pwd); T=$P/flow/trials/converge; THREADS=6
 SUB=results/ihp-sg13g2/ofdr_chip/base
@@ -18,8 +18,8 @@ cp -a $SRC/$SUB/{4_cts.odb,4_cts.sdc,3_place.sdc,3_place.odb,1_synth.sdc,2_floor
 cp -a $SRC/objects/ihp-sg13g2/ofdr_chip/base $W/objects/ihp-sg13g2/ofdr_chip/
 ORFS="make --no-print-directory -C $FLOW_HOME DESIGN_CONFIG=$P/flow/config.mk WORK_HOME=$W PROJECT_ROOT=$P NUM_CORES=$THREADS
   VERILOG_FILES=$(sed "s|^|$P/|" rtl/files.f | tr '\n' ' ')
-  PRE_GLOBAL_ROUTE_TCL=$T/pre_grt.tcl LAYER_PARASITICS_FILE=$T/layer_rc.tcl SKIP_INCREMENTAL_REPAIR=0
-  GRT_SETUP_MARGIN=0.2 CONVERGE_DIR=$T"
+  PRE_GLOBAL_ROUTE_TCL=$P/flow/pre_grt.tcl LAYER_PARASITICS_FILE=$P/flow/layer_rc.tcl SKIP_INCREMENTAL_REPAIR=0
+  GRT_SETUP_MARGIN=0.2"
 for step in do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report; do
   echo "$step $(date -u +%T)"
   $ORFS $step > $W/trial_$step.log 2>&1

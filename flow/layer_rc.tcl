@@ -6,7 +6,7 @@
 # capacitance. Capacitance and resistance per micron of Metal2 to Metal5
 # here are a least-squares fit over the 1,458 signal nets routed over 200 um
 # of run make_release2 (nominal extraction, 6_final.spef against the routed
-# lengths of 6_final.def; route_stats.py fit in this folder). Vias and the wire
+# lengths of 6_final.def; flow/trials/converge/route_stats.py). Vias and the wire
 # values of placement estimates stay the platform's.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer Metal2 -resistance 4.372E-04 -capacitance 1.090E-04
