@@ -190,6 +190,49 @@ round, met after four rounds, and no chains, but the eight rounds written for th
 it: their order and their routed-nets step would have to be judged again
 with it, which no run has done.
 
+The tail of the rounds, judged again
+------------------------------------
+
+Run ``c7e`` ran the last rounds again on ``c7c``'s database (after
+``fast_nets``), 6 threads, with the two changes that the flow now has
+(flow/eco.tcl, flow/eco.mk):
+
+- ``slow_fix`` counts a pin over 2.25 ns, 90% of the cells' slew limit of
+  2.507 ns, as over the limit, as it already counted nets over 270 of
+  300 fF. The pin that missed in ``c7d`` read under the limit in that round's
+  own session and 2.569 ns at sign-off. With the margin the round buffered
+  45 routed nets (against 14 in ``c7d``) and 3 SRAM inputs, and thinned no
+  chain; it changed 290 cells and rerouted 428 nets.
+- A last round, ``fast_shift_last``, repairs hold in shift mode at the fast
+  corner after ``fast_fix``, since the routed-nets round's buffers had moved
+  shift-mode hold after the last shift round. It started at -0.18 ns, found
+  13 endpoints under its margin of 0.1 ns, added 2 cells and rerouted 4 nets.
+
+The rounds took 20, 9 and 10 minutes. The sign-off command timed the result
+(final report of the round's database, ``signoff run --only timing``,
+6 threads) and every timing check passed:
+
+.. table:: Sign-off timing after the changed tail (run c7e)
+
+   ========================  ====================================================
+   Check                     ``c7e``
+   ========================  ====================================================
+   slack                     57 of 57 items; setup +0.249 ns (fast), +0.255 ns
+                             (slow), +0.370 ns (typical); hold +0.053 ns (fast)
+   hold in shift mode        +0.202 (slow), +0.126 (typical), +0.053 ns (fast)
+   electrical                28 of 28 items
+   clocks                    21 of 21 items; clock pin slew 66.1 ps
+   sdc, constrained,         33, 26 and 3 items, all passed
+   exceptions
+   ========================  ====================================================
+
+``c7e`` rests on ``c7a`` to ``c7c``, which mixed the clock tree of an
+8-thread run with 6 threads after it, so it shows that the changed tail
+closes this database, not that a clean run closes. The flow now holds the
+repair after global route, its layer values and the changed tail; the clean
+run ``make_converge`` (runs/make_converge.rst) runs them from a fresh
+checkout.
+
 How the trial was run
 ---------------------
 
@@ -213,10 +256,8 @@ run ``make_release2``, which equal those of run ``make_release3``.
 What is open
 ------------
 
-- The fix is not in the flow that ``make signoff`` runs, and no full
-  sign-off run has used it. Adopting it changes the routed database, so the
-  ECO rounds and their margins, set on trial misses of the current
-  database (runs/eco_fix.rst), would have to be judged again on a clean run.
+- The fix is now in the flow that ``make signoff`` runs; run
+  ``make_converge`` judges it from a clean checkout.
 - The detours themselves remain: the corrector banks reach the core's east
   edge, and the placer spreads ``u_sweep_corrector`` and ``u_lsq_estimator``
   north and south of them. A floorplan with a vertical channel east of the

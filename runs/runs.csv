@@ -51,3 +51,4 @@ c7b,c7a's routed database,first four ECO rounds; signoff --only timing: setup me
 base4,make_release2's fast_shift database (four ECO rounds),signoff --only timing for comparison with c7b: setup -1.147; output hold -0.403; slew 17 and capacitance 19 pins; port skew 0.514,-1.147 (signoff),-3.625 (signoff),-0.403 output hold (signoff),0.10,0 (router),3166275,not measured,flow_convergence.rst
 c7c,c7b's database,rounds slow_nets and fast_nets; signoff --only timing: shift hold -0.209; output hold -0.005; B_DOUT[19] 68.0 fF; port skew 0.550,+0.032 (signoff),0,-0.209 shift hold (signoff),0.10,0 (router),3166275,not measured,flow_convergence.rst
 c7d,c7c's database,rounds slow_fix and fast_fix; signoff --only timing: shift hold -0.207 (scan_en to spi_reset_sync); slew 6 pins at 2.569 ns; clocks pass,+0.170 (signoff),0,-0.207 shift hold (signoff),0.10,0 (router),3166275,not measured,flow_convergence.rst
+c7e,c7c's database,rounds slow_fix (slew margin 2.25 ns) fast_fix and fast_shift_last; signoff --only timing: every timing check passed; hold in shift +0.053,+0.249 (signoff),0,+0.053 (signoff),0.10,0 (router),3166275,not measured,flow_convergence.rst
