@@ -96,8 +96,11 @@ applied. Its bench passed with pairs unchanged and coverage rose to 99.6% of
 lines, but the control mutants fell to 13 of 20 against the bar of 14, since
 two of the new survivors only widen a window, which no pin can see. With the
 shared sweep of row 16 the frozen gating reads 53.2% (run ``power_frozen``),
-within the limit, so the release keeps the frozen gating. The covers below
-name the branch's tests for rows 13, 14, 15 and 17.
+within the limit, so the release keeps the frozen gating. Applied again on
+the current flow, the windows read 52.3% against 53.3% for the frozen gating
+on clock tree databases, and the control mutants stayed at 13 of 20
+(runs/gating_synth.rst). The covers below name the branch's tests for rows
+13, 14, 15 and 17.
 
 .. table::
 
@@ -112,13 +115,15 @@ name the branch's tests for rows 13, 14, 15 and 17.
         has used the last sample (the estimator's W/2                  consumer has taken the last sample, and windows     ``test=window128`` (equal sweeps with gaps across
         samples, the Farrow taps)                                      of close sweeps merge                               every unit's close, instants on last samples);
                                                                                                                            ``tests/unit/control``; not in the release
-   15   Enables inside the window (interpolator, framer      medium    Left out of the change, which touches only the      not run: workload power of the unit windows was
-        and segment-loop valid bits) save more at full                 root gate windows                                   not measured, since the change is not in the
-        load than at partial load and raise the ratio                                                                      release
+   15   Enables inside the window (interpolator, framer      medium    Left out of the change, which touches only the      workload power of both designs at the clock tree
+        and segment-loop valid bits) save more at full                 root gate windows                                   (runs ``power_cts_frozen``, ``power_cts_windows``:
+        load than at partial load and raise the ratio                                                                      53.3% and 52.3%, runs/gating_synth.rst); not
+                                                                                                                           routed, since the change is not in the release
    16   The partial run swept 1,024 samples against full     medium    Every workload runs the full-load sweep of          workload power on the frozen design with the
         load's 2,048, so its ratio mixed the sweep length              2,048 samples; partial load adds an equal gap and   shared sweep (run ``power_frozen``: 53.2%, against
         with channel B and duty                                        turns channel B off, and the 1,024-sample figure    58.6% at 1,024 samples in run ``make_signoff2``),
-                                                                       (58.6%) is kept beside it (doc/plan.rst, Power      and again on the release run
+                                                                       (58.6%) is kept beside it (doc/plan.rst, Power      again on the release run, and on both designs at
+                                                                                                                           the clock tree (52.3% with the unit windows)
                                                                        and clock gating)
    17   Channel B's interpolator runs only for its sweeps,   medium    The framer's channel B setting stays on the         unit-window branch: bench ``test=resets``
         so its output is stale in a sweep without it                   framer clock and clears word 1 of every pair of     (channel B off after a reset from random state,

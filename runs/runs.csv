@@ -52,3 +52,6 @@ base4,make_release2's fast_shift database (four ECO rounds),signoff --only timin
 c7c,c7b's database,rounds slow_nets and fast_nets; signoff --only timing: shift hold -0.209; output hold -0.005; B_DOUT[19] 68.0 fF; port skew 0.550,+0.032 (signoff),0,-0.209 shift hold (signoff),0.10,0 (router),3166275,not measured,flow_convergence.rst
 c7d,c7c's database,rounds slow_fix and fast_fix; signoff --only timing: shift hold -0.207 (scan_en to spi_reset_sync); slew 6 pins at 2.569 ns; clocks pass,+0.170 (signoff),0,-0.207 shift hold (signoff),0.10,0 (router),3166275,not measured,flow_convergence.rst
 c7e,c7c's database,rounds slow_fix (slew margin 2.25 ns) fast_fix and fast_shift_last; signoff --only timing: every timing check passed; hold in shift +0.053,+0.249 (signoff),0,+0.053 (signoff),0.10,0 (router),3166275,not measured,flow_convergence.rst
+mutants_windows,unit windows on the current flow (0c1d44c),signoff --only lock to mutants with patience 16: bench 16 of 16; coverage 99.5 and 99.0%; mutants 27 of 30 and 13 of 20 (bar 14),not run,not run,not run,not run,not run,3166275,not measured,gating_synth.rst
+power_cts_frozen,full RTL TAPS 3 (make_release3's clock tree database),workload power on placement estimates: idle 4.3% and partial 53.3% of 58.695 mW,not run,not run,not run,not run,not run,3166275,not measured,gating_synth.rst
+power_cts_windows,unit windows (0c1d44c; make cts on 4 threads),workload power on placement estimates: idle 4.4% and partial 52.3% of 60.368 mW,not run,not run,not run,not run,not run,3166275,not measured,gating_synth.rst
