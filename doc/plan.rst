@@ -129,11 +129,11 @@ since the last accepted edge, so a sweep that a second one interrupts is at
 least 128 samples long. A rising edge that is not accepted is dropped and sets
 ``STATUS.sync_ignored``.
 
-The chain's clock gates open at acceptance. They close 128 cycles after the
-edge that captured the last sample of the last sweep, once that sample has left
-the interpolators, unless another sweep was accepted by then.
-On every opening, the front end and the estimator restart, so their result does
-not depend on what they held while stopped.
+The front end and the estimator start clocking at acceptance. The other
+units open shortly before the sweep reaches them, as given under Power and
+clock gating. Whenever the front end's gate had closed, the front end and the
+estimator restart, so their result does not depend on what they held while
+stopped.
 
 Latency
 ~~~~~~~
@@ -356,6 +356,58 @@ the tree builder then moves each gate to the middle of its own sinks (run
 it. The tree builder leaves longer leaves on nets of under 200 sinks, so the
 tree step gathers such pins, up to eight within 100 um, under a buffer of
 their own.
+
+Each root gate has its own window, which follows the samples of a sweep down
+the chain. Let s be the edge at which the pads capture sample 0 of a sweep and
+e the edge that captures its last sample. A unit's gate passes edge t if some
+sample of a sweep, captured at edge c, has c + open <= t <= c + close, with the
+offsets below. Windows of sweeps that follow closely therefore merge, and a
+unit closes only when no sweep has samples in it or due within its lead.
+
+.. table:: Unit windows (edges passed)
+
+   ==========================  ========  =========  ==========================================
+   Root gates                  Opens at  Closes     Last sample's need
+                                         after
+   ==========================  ========  =========  ==========================================
+   front end, estimator,       s - 91    e + 108    estimate of e out at e + 103, after the
+   ``hist_ram``                                     look-ahead of W/2 samples, taken at e + 104
+   alignment delay,            s - 16    e + 116    main sample e + 2 shown to the
+   ``align_ram``                                    interpolators at e + 108
+   corrector, ``bank_ram``     s + 88    e + 124    step of e out at e + 106, sweep completed
+                                                    into its bank at e + 105
+   generator                   s + 91    e + 115    instant of e out at e + 110
+   interpolator A              s + 94    e + 120    pair of e out at e + 115, taken at e + 116
+   interpolator B              s + 94    e + 120    as A, only for sweeps with ``chan_b_en``
+   framer, ``obuf_ram``        s + 100   e + 120    pairs arrive until e + 116, then ``busy``
+   ==========================  ========  =========  ==========================================
+
+The front end opens at the decision edge plus 2, which is s - 91. Every other
+unit opens 16 edges before sample 0 reaches its input, so its pipeline is
+flushed with samples from outside the sweep first. The alignment delay opens
+earlier because the words it held while closed leave its memory only after 105
+clocked edges. Every unit closes at least one edge after its consumer has
+taken the last sample, so the output it holds while closed is marked outside
+a sweep and carries no instant or pair. The framer and ``obuf_ram`` also stay
+open while the framer's ``busy`` is high, because pairs can still be queued
+when the last pair enters.
+
+``sweep_ctrl`` forms the enables from three counts: the age since the
+decision, a drain count that restarts at every sweep sample, and a copy of
+the drain count that keeps counting the previous sweep's tail after the next
+sample 0, together with the edges since that sample 0. Each enable is a
+register, and the register beside the root gate adds one stage, so an enable
+set after edge t - 2 passes edge t. Soft reset opens every gate. The
+corrector's gate also opens for idle-bank reads over SPI, and the macro gates
+for BIST.
+
+A closed unit holds its state. The front end and the estimator restart on a
+sweep decided after edge e + 106 of the previous one, because their gate closed
+in between. The corrector rotates its bank roles at sample 0 and completes a
+sweep at e + 105, both inside its window, so its bank state is held exactly.
+The generator restarts its accumulator at every sample 0. ``chain_en`` keeps
+its span from the decision to e + 127 and serves ``STATUS.active`` and the BIST
+interlock only, so neither changes with the windows.
 
 .. table:: Workloads
 
