@@ -402,7 +402,7 @@ corrector's gate also opens for idle-bank reads over SPI, and the macro gates
 for BIST.
 
 A closed unit holds its state. The front end and the estimator restart on a
-sweep decided after edge e + 106 of the previous one, because their gate closed
+sweep decided after edge e + 107 of the previous one, because their gate closed
 in between. The corrector rotates its bank roles at sample 0 and completes a
 sweep at e + 105, both inside its window, so its bank state is held exactly.
 The generator restarts its accumulator at every sample 0. ``chain_en`` keeps

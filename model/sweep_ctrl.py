@@ -34,7 +34,10 @@ The returned Schedule holds, for n and e in range(n_edges):
     sync_ignored[e]  sync_ignored after edge e
     sweep_count[e]   sweep_count after edge e
     entry_at(e)      ((window, gain, grid, chan_b), same for entry 1) after e
-    gated(e)         True if the datapath root gates pass edge e
+    gated(e)         True if the chain's enable would pass edge e (BIST and
+                     STATUS.active follow it)
+    unit_en[u][e]    root gate enable of unit u after edge e, for u in UNITS
+    unit_gated(u, e) True if unit u's root gate passes edge e
 
 Each Sweep has number (sweep_count after its acceptance), sync_edge (k),
 decision (k + 3), tag, restart, first (k + 96), end (its last sample, or None
@@ -51,6 +54,21 @@ LEAD = 96
 SPACING = 128
 DRAIN = 125
 MAX_LEN = 8192
+
+# Unit windows as (open, close) edges relative to the capture of a sweep
+# sample. The front end opens at the decision, the alignment delay a fixed
+# number of edges before sample 0, the others relative to sample 0.
+FRONT_CLOSE = 108
+ALIGN_OPEN = -16
+UNIT_WINDOWS = {
+    "corrector": (88, 124),
+    "generator": (91, 115),
+    "align": (ALIGN_OPEN, 116),
+    "interp": (94, 120),
+    "interp_b": (94, 120),
+    "framer": (100, 120),
+}
+UNITS = ("front",) + tuple(UNIT_WINDOWS)
 
 RESET_VALUES = {
     "window": 64,
@@ -126,6 +144,7 @@ class Schedule:
     sweep_count: list
     entry_edges: list = field(default_factory=list)
     entry_values: list = field(default_factory=list)
+    unit_en: dict = field(default_factory=dict)
 
     def entry_at(self, edge):
         index = bisect_right(self.entry_edges, edge) - 1
@@ -133,6 +152,9 @@ class Schedule:
 
     def gated(self, edge):
         return edge >= 2 and self.chain_en[edge - 2] == 1
+
+    def unit_gated(self, unit, edge):
+        return edge >= 2 and self.unit_en[unit][edge - 2] == 1
 
 
 class _Levels:
@@ -237,11 +259,18 @@ def schedule(n_edges, events, initial=None):
             stop = min(stop, sweep.dropped_at - 1)
         return sweep.decision, stop
 
+    def front_interval(sweep):
+        stop = infinity if sweep.end is None else sweep.end + FRONT_CLOSE - 2
+        if sweep.dropped_at is not None:
+            stop = min(stop, sweep.dropped_at - 1)
+        return sweep.decision, stop
+
+    # a restart whenever the front end was stopped
     intervals = []
     for sweep in sweeps:
         probe = sweep.decision - 1
         sweep.restart = not any(low <= probe <= high for low, high in intervals)
-        intervals.append(interval(sweep))
+        intervals.append(front_interval(sweep))
 
     def covered(edge, spans):
         return any(low <= edge <= high for low, high in spans)
@@ -256,6 +285,28 @@ def schedule(n_edges, events, initial=None):
                 chan_b_state[edge] = 1
     chain_en = [srst[edge] | chain_state[edge] for edge in range(n_edges)]
     chan_b_run = [srst[edge] | chan_b_state[edge] for edge in range(n_edges)]
+
+    # unit windows; an enable after edge e passes edge e + 2
+    unit_state = {unit: [0] * n_edges for unit in UNITS}
+
+    def mark(unit, low, high):
+        for edge in range(max(low, 0), min(high, n_edges - 1) + 1):
+            unit_state[unit][edge] = 1
+
+    for sweep in sweeps:
+        low, high = front_interval(sweep)
+        mark("front", low, high)
+        cut = n_edges if sweep.dropped_at is None else sweep.dropped_at - 1
+        for unit, (opening, closing) in UNIT_WINDOWS.items():
+            if unit == "interp_b" and not sweep.config["chan_b_en"]:
+                continue
+            if sweep.end is None:
+                if unit == "align":
+                    mark(unit, sweep.first + opening - 2, min(sweep.first - 1, cut))
+                continue
+            mark(unit, sweep.first + opening - 2, min(sweep.end + closing - 2, cut))
+    unit_en = {unit: [srst[edge] | unit_state[unit][edge] for edge in range(n_edges)]
+               for unit in UNITS}
 
     # sweep count after each edge
     sweep_count = [0] * n_edges
@@ -309,7 +360,7 @@ def schedule(n_edges, events, initial=None):
 
     return Schedule(n_edges, markers, sweeps, ignored, chain_en, chan_b_run,
                     active, sync_ignored, sweep_count, entry_edges,
-                    entry_values)
+                    entry_values, unit_en)
 
 
 def _self_test():
@@ -326,6 +377,14 @@ def _self_test():
     assert run.chain_en[k + 2] == 0 and run.chain_en[k + 3] == 1
     assert not run.gated(k + 4) and run.gated(k + 5)
     assert run.gated(sweep.end + 127) and not run.gated(sweep.end + 128)
+    assert run.unit_gated("front", k + 5) and not run.unit_gated("front", k + 4)
+    assert run.unit_gated("front", sweep.end + FRONT_CLOSE)
+    assert not run.unit_gated("front", sweep.end + FRONT_CLOSE + 1)
+    for unit, (opening, closing) in UNIT_WINDOWS.items():
+        assert not run.unit_gated(unit, sweep.first + opening - 1)
+        assert run.unit_gated(unit, sweep.first + opening)
+        assert run.unit_gated(unit, sweep.end + closing)
+        assert not run.unit_gated(unit, sweep.end + closing + 1)
 
     # spacing of 128 edges
     print("self-test: spacing")
@@ -340,9 +399,9 @@ def _self_test():
     print("self-test: stop and restart")
     events = [(0, "sweep_len", 200), (10, "sync", None)]
     end = 10 + 96 + 199
-    run = schedule(20000, events + [(end + 123, "sync", None)])
+    run = schedule(20000, events + [(end + FRONT_CLOSE - 4, "sync", None)])
     assert not run.sweeps[1].restart
-    run = schedule(20000, events + [(end + 124, "sync", None)])
+    run = schedule(20000, events + [(end + FRONT_CLOSE - 3, "sync", None)])
     assert run.sweeps[1].restart
 
     # soft reset and BIST drop edges

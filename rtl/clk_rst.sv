@@ -9,7 +9,13 @@ module clk_rst #(
   input  logic       test_mode,
   input  logic       scan_en,
   input  logic       chain_en,
-  input  logic       chan_b_run,
+  input  logic       front_en,
+  input  logic       corrector_en,
+  input  logic       generator_en,
+  input  logic       align_en,
+  input  logic       interp_en,
+  input  logic       interp_b_en,
+  input  logic       framer_en,
   input  logic       framer_busy,
   input  logic       soft_reset,
   input  logic       bist_clock,
@@ -39,9 +45,12 @@ module clk_rst #(
   logic adc_rst_sync_n;
   logic spi_rst_sync_n;
   logic spi_read_pending;
-  logic datapath_run;
-  logic interp_b_run;
+  logic front_run;
   logic corrector_run;
+  logic generator_run;
+  logic align_run;
+  logic interp_run;
+  logic interp_b_run;
   logic framer_run;
   logic hist_ram_run;
   logic align_ram_run;
@@ -90,12 +99,15 @@ module clk_rst #(
   end
 
   // Gate enables
-  assign datapath_run = chain_en | soft_reset;
-  assign interp_b_run = chan_b_run | soft_reset;
-  assign corrector_run = datapath_run | bist_clock | spi_rd_req | spi_read_pending;
-  assign framer_run = datapath_run | framer_busy;
-  assign hist_ram_run = datapath_run | bist_clock;
-  assign align_ram_run = datapath_run | bist_clock;
+  assign front_run = front_en | soft_reset;
+  assign corrector_run = corrector_en | soft_reset | bist_clock | spi_rd_req | spi_read_pending;
+  assign generator_run = generator_en | soft_reset;
+  assign align_run = align_en | soft_reset;
+  assign interp_run = interp_en | soft_reset;
+  assign interp_b_run = interp_b_en | soft_reset;
+  assign framer_run = framer_en | soft_reset | framer_busy;
+  assign hist_ram_run = front_run | bist_clock;
+  assign align_ram_run = align_run | bist_clock;
   assign obuf_ram_run = framer_run | bist_clock;
 
   // Macros quiet, so BIST may take them
@@ -105,7 +117,7 @@ module clk_rst #(
   root_gate u_gate_front (
     .clk     (clk),
     .rst_n   (adc_rst_n),
-    .en_next (datapath_run),
+    .en_next (front_run),
     .test_en (scan_en),
     .gclk    (gclk_front)
   );
@@ -113,7 +125,7 @@ module clk_rst #(
   root_gate u_gate_estimator (
     .clk     (clk),
     .rst_n   (adc_rst_n),
-    .en_next (datapath_run),
+    .en_next (front_run),
     .test_en (scan_en),
     .gclk    (gclk_estimator)
   );
@@ -129,7 +141,7 @@ module clk_rst #(
   root_gate u_gate_generator (
     .clk     (clk),
     .rst_n   (adc_rst_n),
-    .en_next (datapath_run),
+    .en_next (generator_run),
     .test_en (scan_en),
     .gclk    (gclk_generator)
   );
@@ -137,7 +149,7 @@ module clk_rst #(
   root_gate u_gate_align (
     .clk     (clk),
     .rst_n   (adc_rst_n),
-    .en_next (datapath_run),
+    .en_next (align_run),
     .test_en (scan_en),
     .gclk    (gclk_align)
   );
@@ -145,7 +157,7 @@ module clk_rst #(
   root_gate u_gate_interp_a (
     .clk     (clk),
     .rst_n   (adc_rst_n),
-    .en_next (datapath_run),
+    .en_next (interp_run),
     .test_en (scan_en),
     .gclk    (gclk_interp_a)
   );

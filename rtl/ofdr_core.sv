@@ -81,7 +81,13 @@ module ofdr_core #(
   logic        chan_b_0;
   logic        chan_b_1;
   logic        chain_en;
-  logic        chan_b_run;
+  logic        front_en;
+  logic        corrector_en;
+  logic        generator_en;
+  logic        align_en;
+  logic        interp_en;
+  logic        interp_b_en;
+  logic        framer_en;
 
   // Sample streams and markers
   logic [9:0]  aux_sample;
@@ -202,7 +208,13 @@ module ofdr_core #(
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .chain_en         (chain_en),
-    .chan_b_run       (chan_b_run),
+    .front_en         (front_en),
+    .corrector_en     (corrector_en),
+    .generator_en     (generator_en),
+    .align_en         (align_en),
+    .interp_en        (interp_en),
+    .interp_b_en      (interp_b_en),
+    .framer_en        (framer_en),
     .framer_busy      (framer_busy),
     .soft_reset       (soft_reset),
     .bist_clock       (bist_clock),
@@ -305,7 +317,13 @@ module ofdr_core #(
     .chan_b_0      (chan_b_0),
     .chan_b_1      (chan_b_1),
     .chain_en      (chain_en),
-    .chan_b_run    (chan_b_run),
+    .front_en      (front_en),
+    .corrector_en  (corrector_en),
+    .generator_en  (generator_en),
+    .align_en      (align_en),
+    .interp_en     (interp_en),
+    .interp_b_en   (interp_b_en),
+    .framer_en     (framer_en),
     .active        (active),
     .sync_ignored  (sync_ignored),
     .sweep_count   (sweep_count)

@@ -28,7 +28,13 @@ module sweep_ctrl (
   output logic        chan_b_0,
   output logic        chan_b_1,
   output logic        chain_en,
-  output logic        chan_b_run,
+  output logic        front_en,
+  output logic        corrector_en,
+  output logic        generator_en,
+  output logic        align_en,
+  output logic        interp_en,
+  output logic        interp_b_en,
+  output logic        framer_en,
   output logic        active,
   output logic        sync_ignored,
   output logic [31:0] sweep_count
@@ -39,6 +45,23 @@ module sweep_ctrl (
   localparam logic [6:0] AGE_START = 7'd92;
   localparam logic [6:0] AGE_IDLE = 7'd127;
   localparam logic [6:0] DRAIN_LOAD = 7'd126;
+  localparam logic [6:0] FIRST_IDLE = 7'd127;
+
+  // Window limits
+  // Each limit is a unit's opening or closing offset, counted from the edge
+  // that captures sample 0 or the last sample, less the three edges from a
+  // count to its root gate. The alignment delay opens on the age instead.
+  localparam logic [6:0] ALIGN_AGE = 7'd74;
+  localparam logic [6:0] CORRECTOR_FIRST = 7'd85;
+  localparam logic [6:0] GENERATOR_FIRST = 7'd88;
+  localparam logic [6:0] INTERP_FIRST = 7'd91;
+  localparam logic [6:0] FRAMER_FIRST = 7'd97;
+  localparam logic [6:0] FRONT_DRAIN = 7'd21;
+  localparam logic [6:0] CORRECTOR_DRAIN = 7'd5;
+  localparam logic [6:0] GENERATOR_DRAIN = 7'd14;
+  localparam logic [6:0] ALIGN_DRAIN = 7'd13;
+  localparam logic [6:0] INTERP_DRAIN = 7'd9;
+  localparam logic [6:0] FRAMER_DRAIN = 7'd9;
 
   logic        sync_level;
   logic        sync_delayed;
@@ -58,6 +81,9 @@ module sweep_ctrl (
   logic        in_chan_b_next;
   logic [6:0]  drain;
   logic [6:0]  drain_b;
+  logic [6:0]  drain_before;
+  logic [6:0]  drain_b_before;
+  logic [6:0]  since_first;
   logic [12:0] pending_last;
   logic [12:0] sweep_last_0;
   logic [12:0] sweep_last_1;
@@ -106,7 +132,7 @@ module sweep_ctrl (
       restart_pending <= 1'b0;
     end else if (accept) begin
       age <= '0;
-      restart_pending <= (drain == '0);
+      restart_pending <= (drain < FRONT_DRAIN - 7'd1);
     end else if (age != AGE_IDLE) begin
       age <= age + 7'd1;
     end
@@ -238,14 +264,65 @@ module sweep_ctrl (
     end
   end
 
+  // Count the previous sweep's tail past the next sample 0
+  // A new sweep reloads the drain counts at its sample 0 while the units
+  // further down still hold the previous sweep, so the copies keep its tail
+  // until the new sweep reaches each unit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_first <= FIRST_IDLE;
+      drain_before <= '0;
+      drain_b_before <= '0;
+    end else if (srst) begin
+      since_first <= FIRST_IDLE;
+      drain_before <= '0;
+      drain_b_before <= '0;
+    end else begin
+      if (start) begin
+        since_first <= '0;
+      end else if (since_first != FIRST_IDLE) begin
+        since_first <= since_first + 7'd1;
+      end
+      if (start) begin
+        drain_before <= (drain == '0) ? '0 : drain - 7'd1;
+        drain_b_before <= (drain_b == '0) ? '0 : drain_b - 7'd1;
+      end else begin
+        if (drain_before != '0) begin
+          drain_before <= drain_before - 7'd1;
+        end
+        if (drain_b_before != '0) begin
+          drain_b_before <= drain_b_before - 7'd1;
+        end
+      end
+    end
+  end
+
   // root gate enables
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chain_en <= 1'b0;
-      chan_b_run <= 1'b0;
+      front_en <= 1'b0;
+      align_en <= 1'b0;
     end else begin
       chain_en <= srst | accept | (age <= AGE_START) | (drain > 7'd1);
-      chan_b_run <= srst | (accept & reg_chan_b_en) | ((age <= AGE_START) & pending_chan_b) | (drain_b > 7'd1);
+      front_en <= srst | accept | (age <= AGE_START) | (drain >= FRONT_DRAIN);
+      align_en <= srst | ((age >= ALIGN_AGE) & (age <= AGE_START)) | (drain >= ALIGN_DRAIN);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corrector_en <= 1'b0;
+      generator_en <= 1'b0;
+      interp_en <= 1'b0;
+      interp_b_en <= 1'b0;
+      framer_en <= 1'b0;
+    end else begin
+      corrector_en <= srst | ((since_first >= CORRECTOR_FIRST) ? (drain >= CORRECTOR_DRAIN) : (drain_before >= CORRECTOR_DRAIN));
+      generator_en <= srst | ((since_first >= GENERATOR_FIRST) ? (drain >= GENERATOR_DRAIN) : (drain_before >= GENERATOR_DRAIN));
+      interp_en <= srst | ((since_first >= INTERP_FIRST) ? (drain >= INTERP_DRAIN) : (drain_before >= INTERP_DRAIN));
+      interp_b_en <= srst | ((since_first >= INTERP_FIRST) ? (drain_b >= INTERP_DRAIN) : (drain_b_before >= INTERP_DRAIN));
+      framer_en <= srst | ((since_first >= FRAMER_FIRST) ? (drain >= FRAMER_DRAIN) : (drain_before >= FRAMER_DRAIN));
     end
   end
 

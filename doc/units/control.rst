@@ -81,37 +81,64 @@ Edges are detected, and dropped edges reported, also during ``srst`` and BIST.
 Stop and restart
 ~~~~~~~~~~~~~~~~
 
-``chain_en`` is a register. It is high from the decision edge of an accepted
-sweep until 126 edges after the capture of the last sample of the last sweep,
-and while ``srst`` is high. The enable register in ``clk_rst`` adds one stage,
-so the datapath sees edge t only if ``chain_en`` was high after edge t - 2.
+Each unit's root gate has an enable register of its own in ``sweep_ctrl``.
+The enable register in ``clk_rst`` adds one stage, so a unit sees edge t only
+if its enable was high after edge t - 2. The windows that the enables give are
+tabled in the plan under Power and clock gating. The enables are formed from
+the age since the decision, the drain count (126 after every sweep sample,
+then one less at each edge), a copy of the drain count taken at each sample 0
+that keeps counting the previous sweep's tail, and the count of edges since
+the last sample 0 (resting at 127).
 
-.. table:: Stop after the last sweep (last sample captured at edge e)
+.. table:: Enables (decision at edge d, sample 0 at s = d + 93, last sample at e)
+
+   ================  ===============================  ==========
+   Enable            Rises at edge                    Falls at
+                                                      edge
+   ================  ===============================  ==========
+   ``front_en``      d                                e + 107
+   ``align_en``      d + 75                           e + 115
+   ``corrector_en``  s + 86                           e + 123
+   ``generator_en``  s + 89                           e + 114
+   ``interp_en``     s + 92                           e + 119
+   ``interp_b_en``   s + 92, sweeps with channel B    e + 119
+   ``framer_en``     s + 98                           e + 119
+   ``chain_en``      d                                e + 126
+   ================  ===============================  ==========
+
+The downstream enables take the drain count while the last sample 0 is at
+least their opening offset old, and its copy before that. A sweep whose sample
+0 comes before the previous sweep's window has closed therefore keeps the unit
+running, and a later one lets it close and open again.
+
+.. table:: Stop of the front end after the last sweep (last sample captured at edge e)
 
    =========  ============================================================
    Edge       Event
    =========  ============================================================
-   e + 126    ``chain_en`` falls, unless a sweep is decided at this edge
-   e + 127    last edge that reaches the datapath
-   e + 128    first edge held back by the root gates
+   e + 107    ``front_en`` falls, unless a sweep is decided at this edge
+   e + 108    last edge that reaches the front end and the estimator
+   e + 109    first edge held back by their root gates
    =========  ============================================================
 
-A sweep decided at edge k + 3 <= e + 126 (k <= e + 123) keeps the chain running
-and gets no restart marker. A sweep decided later finds the chain stopped, so
-it sets ``chain_en`` again and marks sample k + 8 with ``m_restart``. The
-first sweep accepted after ``rst_n`` or ``srst`` is always a restart. The restart sample is
-outside any sweep and leaves 88 samples of lead before sample 0.
+A sweep decided at edge k + 3 <= e + 107 (k <= e + 104) keeps the front end
+running and gets no restart marker. A sweep decided later finds it stopped, so
+it sets ``front_en`` again and marks sample k + 8 with ``m_restart``. The
+first sweep accepted after ``rst_n`` or ``srst`` is always a restart. The
+restart sample is outside any sweep and leaves 88 samples of lead before
+sample 0.
 
-``chain_en`` stays high during ``srst`` so that the synchronous clear reaches
-every datapath register. It falls at the first edge after ``srst`` clears,
-unless a sweep is accepted at that edge.
+``chain_en`` no longer drives a gate. It keeps the old span of the whole
+chain, from the decision to 126 edges after the last sample, and tells
+``clk_rst`` that the macros are in use, for the BIST interlock.
 
-``chan_b_run`` follows the same rules as ``chain_en``, but only for sweeps
-whose configuration has ``chan_b_en`` set. It is high from the decision edge
-of such a sweep until 126 edges after the capture of its last sample, and
-while ``srst`` is high. Channel B therefore runs through the whole lead of a
-sweep that uses it and until that sweep's last sample has left the
-interpolator.
+Every enable stays high during ``srst`` so that the synchronous clear reaches
+every datapath register. They fall at the first edge after ``srst`` clears,
+unless a sweep is accepted at that edge. ``srst`` also clears the drain counts,
+their copies and the count since sample 0.
+
+``interp_b_en`` follows ``interp_en``, but only for sweeps whose configuration
+has ``chan_b_en`` set, from its own drain count and copy.
 
 Configuration entries
 ~~~~~~~~~~~~~~~~~~~~~
@@ -159,7 +186,8 @@ Ports
    ``reg_window`` to ``reg_chan_b_en``  in     live register values from ``reg_file``
    ``cap_m_*``                          out    markers beside the ``adc_capture`` outputs
    ``window_0`` to ``chan_b_1``         out    configuration entries 0 and 1
-   ``chain_en``, ``chan_b_run``         out    root gate enables, registered
+   ``front_en`` to ``framer_en``        out    root gate enables, registered
+   ``chain_en``                         out    chain in use, registered
    ``active``                           out    datapath in use (combinational)
    ``sync_ignored``                     out    pulse, an edge was dropped
    ``sweep_count``                      out    sweeps accepted since the last reset
@@ -336,9 +364,12 @@ The ``sweep_ctrl`` testbench replays a stimulus of one line per cycle and
 writes one line of outputs per edge. The script compares every output at
 every edge with the schedule model. It also checks the trace against the
 timing rules above without the model: sample 0 at k + 96, the restart sample
-at k + 8 with the root gates open from k + 5, 128 edges of clock after every
-sweep sample, ``chain_en`` falling 126 edges after the last sample, and no two
-sweeps closer than 128 samples.
+at k + 8 with the front end's gate open from k + 5, 128 edges of clock after
+every sweep sample, ``chain_en`` falling 126 edges after the last sample, every
+unit's gate open over its window of every sweep sample, and no two sweeps
+closer than 128 samples. The case of back-to-back sweeps moves the second
+sweep's sample 0 in steps of 3 edges across the close of every unit, with
+channel B on for one sweep of each pair and off for the other.
 
 .. table:: Unit test results
 
@@ -346,10 +377,11 @@ sweeps closer than 128 samples.
    Testbench          Tests  Coverage
    =================  =====  ===============================================================
    lint and model     4      ``-Wall`` lint of each module, model self-test
-   ``tb_sweep_ctrl``  18     start timing, early, late, repeated and missing edges, the
+   ``tb_sweep_ctrl``  21     start timing, early, late, repeated and missing edges, the
                              128-edge spacing, lengths 1 to 8,192, back-to-back sweeps of
                              8,192 samples, BIST, soft reset, chip reset, configuration
-                             entries, pulse shapes, three random runs of 150,000 cycles
+                             entries, pulse shapes, three random runs of 150,000 cycles,
+                             unit windows of back-to-back sweeps, the front end's stop
    ``tb_reg_file``    14     reset values, every register, clamps, W1C, set against clear,
                              BIST start and refusal, ``irq`` timing at both phases, a set
                              and a clear one cycle apart, soft reset, ``BANK_DATA`` latency
@@ -358,7 +390,7 @@ sweeps closer than 128 samples.
    ``tb_spi``         12     first frame after ``rst_n``, frames one period apart, cut and
                              long frames, 26 clock phases, ``rst_n`` at each cycle of a read
                              and of a write crossing, soft reset
-   total              48     48 passed, 0 failed (run ``irq_proof``)
+   total              51     UNIT_RESULT
    =================  =====  ===============================================================
 
 The suite was run once on each of four planted faults, each in a copy of the

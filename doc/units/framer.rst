@@ -134,11 +134,11 @@ pair passes through in 5 cycles.
 
 ``busy`` is high while a pair is in the input register, in the buffer, in
 flight from a read or on the bus. ``clk_rst`` registers it, ORed with the
-chain's enable, beside the framer's root gate, so the gate follows ``busy`` one
+framer's window enable, beside the framer's root gate, so the gate follows ``busy`` one
 cycle late. Because ``busy`` stays high until the cycle in which word 1 is on
 the bus, the edge that returns the bus to idle is always delivered. New pairs
-arrive only while the chain runs, and the chain's enable opens the gate for
-them.
+arrive only inside the framer's window, which closes four edges after the
+last pair of a sweep can enter, and its enable opens the gate for them.
 
 Verification
 ------------

@@ -155,15 +155,15 @@ the enable register is set at edge t and the first gated edge is t + 1. If
    ==================================  ======================  ===================================================
    Gate instance                       Clock                   Enabled by
    ==================================  ======================  ===================================================
-   ``u_gate_front``                    ``gclk_front``          ``chain_en`` or soft reset (``adc_capture``,
+   ``u_gate_front``                    ``gclk_front``          ``front_en`` or soft reset (``adc_capture``,
                                                                ``afe_hilbert``, ``afe_cordic``)
-   ``u_gate_estimator``                ``gclk_estimator``      ``chain_en`` or soft reset
-   ``u_gate_corrector``                ``gclk_corrector``      ``chain_en``, soft reset, BIST or an idle-bank read
-   ``u_gate_generator``                ``gclk_generator``      ``chain_en`` or soft reset
-   ``u_gate_align``                    ``gclk_align``          ``chain_en`` or soft reset
-   ``u_gate_interp_a``                 ``gclk_interp_a``       ``chain_en`` or soft reset
-   ``u_gate_interp_b``                 ``gclk_interp_b``       ``chan_b_run`` or soft reset
-   ``u_gate_framer``                   ``gclk_framer``         ``chain_en``, soft reset or framer ``busy``
+   ``u_gate_estimator``                ``gclk_estimator``      ``front_en`` or soft reset
+   ``u_gate_corrector``                ``gclk_corrector``      ``corrector_en``, soft reset, BIST or a bank read
+   ``u_gate_generator``                ``gclk_generator``      ``generator_en`` or soft reset
+   ``u_gate_align``                    ``gclk_align``          ``align_en`` or soft reset
+   ``u_gate_interp_a``                 ``gclk_interp_a``       ``interp_en`` or soft reset
+   ``u_gate_interp_b``                 ``gclk_interp_b``       ``interp_b_en`` or soft reset
+   ``u_gate_framer``                   ``gclk_framer``         ``framer_en``, soft reset or framer ``busy``
    ``u_gate_hist_ram``                 ``gclk_hist_ram``       estimator enable or BIST
    ``gen_bank[i].u_gate_bank_ram``     ``gclk_bank_ram[i]``    corrector enable
    ``u_gate_align_ram``                ``gclk_align_ram``      alignment enable or BIST
@@ -263,7 +263,8 @@ result and ends with the pass and fail counts.
    ========================  ========================================================================
    lint                      every infrastructure module clean under ``-Wall``
    ``tb_clk_rst``            reset release two edges after ``rst_n``, asynchronous assertion, gate
-                             timing and enables of every gate class, idle-bank read window, scan
+                             timing, each unit enable opening only its own gates, ``chain_en``
+                             holding the macros without a clock, idle-bank read window, scan
                              enable, inverted ``out_clk``, ``test_mode`` bypass and SPI clock mux
    ``tb_ram`` (3 wrappers)   reset value, fill and read back on both ports, read in the cycle after a
                              write, 3,000 cycles of random traffic with read data held between reads,

@@ -235,11 +235,13 @@ Channel B
 ~~~~~~~~~
 
 Copy B runs on its own root gate, which ``sweep_ctrl`` closes while channel B
-is off. A frozen copy holds stale samples and partial results. Its gate opens
-at the acceptance of a sweep with channel B on, at least 93 cycles before
-sample 0, and the tap line refills within 14 cycles, so the first instant of
-that sweep uses fresh samples. Results that copy B finishes from the stale
-pipeline fall on pairs whose word 1 the framer sends as 0.
+is off. A frozen copy holds stale samples and partial results. Both copies
+open 16 cycles before the instant of a sweep's sample 0 arrives, copy B only
+for a sweep with channel B on. The alignment delay has then shown fresh words
+for 5 cycles and the tap line refills within 14 cycles, so the first instant
+of the sweep uses fresh samples and the stale pipeline has drained before it.
+Results that copy B holds from an earlier sweep fall on pairs whose word 1 the
+framer sends as 0.
 
 Verification
 ------------

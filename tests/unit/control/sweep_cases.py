@@ -2,7 +2,8 @@
 
 import random
 
-from model.sweep_ctrl import schedule, stored_value, sync_edges
+from model.sweep_ctrl import (FRONT_CLOSE, UNIT_WINDOWS, UNITS, schedule,
+                              stored_value, sync_edges)
 
 COLUMNS = ("rst", "sync", "window", "gain", "grid", "sweep_len", "chan_b_en",
            "soft_reset", "bist_busy", "chain_busy")
@@ -39,21 +40,22 @@ def read_trace(path):
     with open(path) as handle:
         for text in handle:
             parts = text.split()
-            if len(parts) != 17:
+            if len(parts) != 23:
                 raise ValueError("unparsed trace line: " + text.strip())
-            bits = [int(value) for value in parts[0:8]]
+            bits = [int(value) for value in parts[0:14]]
             row = {
                 "markers": tuple(bits[0:4]),
                 "chain_en": bits[4],
-                "chan_b_run": bits[5],
-                "active": bits[6],
-                "sync_ignored": bits[7],
-                "sweep_count": int(parts[8]),
-                "entries": ((int(parts[9], 16), int(parts[11], 16),
-                             int(parts[13], 16), int(parts[15])),
-                            (int(parts[10], 16), int(parts[12], 16),
-                             int(parts[14], 16), int(parts[16]))),
+                "active": bits[12],
+                "sync_ignored": bits[13],
+                "sweep_count": int(parts[14]),
+                "entries": ((int(parts[15], 16), int(parts[17], 16),
+                             int(parts[19], 16), int(parts[21])),
+                            (int(parts[16], 16), int(parts[18], 16),
+                             int(parts[20], 16), int(parts[22]))),
             }
+            for index, unit in enumerate(UNITS):
+                row[unit + "_en"] = bits[5 + index]
             rows.append(row)
     return rows
 
@@ -104,7 +106,7 @@ def compare(stimulus, rows, limit=8):
             expected = {
                 "markers": markers,
                 "chain_en": run.chain_en[edge],
-                "chan_b_run": run.chan_b_run[edge],
+                **{unit + "_en": run.unit_en[unit][edge] for unit in UNITS},
                 "active": run.active[edge],
                 "sync_ignored": run.sync_ignored[edge],
                 "sweep_count": run.sweep_count[edge],
@@ -139,6 +141,13 @@ def contract(stimulus, rows):
         def gated(edge):
             return edge >= 2 and chain[edge - 2] == 1
 
+        def unit_gated(unit, edge):
+            return edge >= 2 and trace[edge - 2][unit + "_en"] == 1
+
+        def chan_b_of(edge):
+            tag = sample(edge, 3)
+            return trace[edge + 1]["entries"][tag][3] == 1
+
         def sample(edge, name):
             return trace[edge + 1]["markers"][name] if edge + 1 < length else 0
 
@@ -154,8 +163,28 @@ def contract(stimulus, rows):
         for restart in restarts:
             if restart - 8 not in rises:
                 errors.append("restart at %d has no edge at k = n - 8" % restart)
-            if not all(gated(edge) for edge in range(restart - 3, restart + 1)):
+            if not all(unit_gated("front", edge) for edge in range(restart - 3, restart + 1)):
                 errors.append("restart at %d: root gates closed between k + 5 and k + 8" % restart)
+        for first in firsts:
+            if not seen[first - 96:first] and first - 96 >= 0:
+                decision = first - 93
+                for edge in range(decision + 2, first + 1):
+                    if not unit_gated("front", edge):
+                        errors.append("sample 0 at %d: front end held back at %d" % (first, edge))
+                        break
+        for edge in in_samples:
+            needs = [("front", edge + 1, edge + FRONT_CLOSE)]
+            needs += [(unit, edge + opening, edge + closing)
+                      for unit, (opening, closing) in UNIT_WINDOWS.items()]
+            for unit, low, high in needs:
+                if unit == "interp_b" and not chan_b_of(edge):
+                    continue
+                for later in range(max(low, edge + 1), min(high + 1, length)):
+                    if any(seen[edge + 1:later + 1]):
+                        break
+                    if later >= low and not unit_gated(unit, later):
+                        errors.append("sample %d: %s held back at edge %d" % (edge, unit, later))
+                        break
         for edge in in_samples:
             for later in range(edge, min(edge + 128, length)):
                 if any(seen[edge + 1:later + 1]):
@@ -389,7 +418,25 @@ def case_random(seed, length=150000):
     return stimulus
 
 
+def case_windows():
+    # second sweep's sample 0 swept across every unit's close, both channel B settings
+    stimulus = Stimulus(60000)
+    stimulus.set("sweep_len", 0, 60000, 200)
+    edge = 20
+    for offset in range(-82, 112, 3):
+        stimulus.set("chan_b_en", edge - 5, edge + 5, 1 if offset % 2 else 0)
+        stimulus.pulse(edge, 2)
+        end = edge + 96 + 199
+        stimulus.set("chan_b_en", end + offset - 5, end + offset + 5, 0 if offset % 2 else 1)
+        stimulus.pulse(end + offset, 2)
+        edge = end + offset + 96 + 200 + 400
+    return stimulus
+
+
 CASES = [
+    ("unit windows, back to back", case_windows, None),
+    ("late edge, front end running", lambda: case_late(FRONT_CLOSE - 4), None),
+    ("late edge, front end stopped", lambda: case_late(FRONT_CLOSE - 3), None),
     ("start timing", case_start, check_start),
     ("early edges", case_early, None),
     ("spacing of exactly 128", case_spacing_exact, None),

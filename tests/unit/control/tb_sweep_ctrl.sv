@@ -28,7 +28,13 @@ module tb_sweep_ctrl;
   logic        chan_b_0;
   logic        chan_b_1;
   logic        chain_en;
-  logic        chan_b_run;
+  logic        front_en;
+  logic        corrector_en;
+  logic        generator_en;
+  logic        align_en;
+  logic        interp_en;
+  logic        interp_b_en;
+  logic        framer_en;
   logic        active;
   logic        sync_ignored;
   logic [31:0] sweep_count;
@@ -100,8 +106,9 @@ module tb_sweep_ctrl;
       @(negedge clk);
       read_line(next_reset, ok);
       #1;
-      $fdisplay(trace, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %h %h %h %h %h %h %0d %0d",
-                cap_m_restart, cap_m_in, cap_m_first, cap_m_tag, chain_en, chan_b_run, active, sync_ignored,
+      $fdisplay(trace, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %h %h %h %h %h %h %0d %0d",
+                cap_m_restart, cap_m_in, cap_m_first, cap_m_tag, chain_en, front_en, corrector_en, generator_en,
+                align_en, interp_en, interp_b_en, framer_en, active, sync_ignored,
                 sweep_count, window_0, window_1, gain_0, gain_1, grid_0, grid_1, chan_b_0, chan_b_1);
       lines = lines + 1;
       if (ok != 0) begin

@@ -10,7 +10,13 @@ module tb_clk_rst;
   logic       test_mode;
   logic       scan_en;
   logic       chain_en;
-  logic       chan_b_run;
+  logic       front_en;
+  logic       corrector_en;
+  logic       generator_en;
+  logic       align_en;
+  logic       interp_en;
+  logic       interp_b_en;
+  logic       framer_en;
   logic       framer_busy;
   logic       soft_reset;
   logic       bist_clock;
@@ -46,6 +52,11 @@ module tb_clk_rst;
   int hist_edges;
   int obuf_edges;
   int all_unit_edges;
+  int estimator_edges;
+  int generator_edges;
+  int align_edges;
+  int interp_a_edges;
+  int align_ram_edges;
   int first_front_edge;
   int request_seen;
 
@@ -61,7 +72,13 @@ module tb_clk_rst;
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .chain_en         (chain_en),
-    .chan_b_run       (chan_b_run),
+    .front_en         (front_en),
+    .corrector_en     (corrector_en),
+    .generator_en     (generator_en),
+    .align_en         (align_en),
+    .interp_en        (interp_en),
+    .interp_b_en      (interp_b_en),
+    .framer_en        (framer_en),
     .framer_busy      (framer_busy),
     .soft_reset       (soft_reset),
     .bist_clock       (bist_clock),
@@ -103,10 +120,23 @@ module tb_clk_rst;
   always @(posedge gclk_bank_ram[2]) bank_edges++;
   always @(posedge gclk_hist_ram) hist_edges++;
   always @(posedge gclk_obuf_ram) obuf_edges++;
-  always @(posedge gclk_estimator) all_unit_edges++;
-  always @(posedge gclk_generator) all_unit_edges++;
-  always @(posedge gclk_align) all_unit_edges++;
-  always @(posedge gclk_interp_a) all_unit_edges++;
+  always @(posedge gclk_estimator) begin
+    all_unit_edges++;
+    estimator_edges++;
+  end
+  always @(posedge gclk_generator) begin
+    all_unit_edges++;
+    generator_edges++;
+  end
+  always @(posedge gclk_align) begin
+    all_unit_edges++;
+    align_edges++;
+  end
+  always @(posedge gclk_interp_a) begin
+    all_unit_edges++;
+    interp_a_edges++;
+  end
+  always @(posedge gclk_align_ram) align_ram_edges++;
 
   task automatic check(string name, bit ok);
     if (ok) begin
@@ -126,6 +156,11 @@ module tb_clk_rst;
     hist_edges = 0;
     obuf_edges = 0;
     all_unit_edges = 0;
+    estimator_edges = 0;
+    generator_edges = 0;
+    align_edges = 0;
+    interp_a_edges = 0;
+    align_ram_edges = 0;
     first_front_edge = -1;
     request_seen = 0;
   endtask
@@ -133,6 +168,38 @@ module tb_clk_rst;
   int start_cycle;
   int release_cycle;
   bit ok;
+
+  // Drive every unit enable but channel B's
+  task automatic set_units(bit value);
+    front_en = value;
+    corrector_en = value;
+    generator_en = value;
+    align_en = value;
+    interp_en = value;
+    framer_en = value;
+  endtask
+
+  // Count the edges of each gate for one enable held ten cycles
+  task automatic drive_enable(int unit, bit value);
+    case (unit)
+      0: front_en = value;
+      1: corrector_en = value;
+      2: generator_en = value;
+      3: align_en = value;
+      4: interp_en = value;
+      5: interp_b_en = value;
+      default: framer_en = value;
+    endcase
+  endtask
+
+  task automatic pulse_enable(int unit);
+    clear_counts();
+    @(negedge clk);
+    drive_enable(unit, 1'b1);
+    repeat (10) @(negedge clk);
+    drive_enable(unit, 1'b0);
+    repeat (5) @(negedge clk);
+  endtask
 
   initial begin
     errors = 0;
@@ -142,7 +209,8 @@ module tb_clk_rst;
     test_mode = 1'b0;
     scan_en = 1'b0;
     chain_en = 1'b0;
-    chan_b_run = 1'b0;
+    set_units(1'b0);
+    interp_b_en = 1'b0;
     framer_busy = 1'b0;
     soft_reset = 1'b0;
     bist_clock = 1'b0;
@@ -173,22 +241,45 @@ module tb_clk_rst;
     // Chain gate opens on the second edge after its enable
     clear_counts();
     @(negedge clk);
-    chain_en = 1'b1;
+    set_units(1'b1);
     start_cycle = cycle;
     repeat (10) @(negedge clk);
-    chain_en = 1'b0;
+    set_units(1'b0);
     repeat (10) @(negedge clk);
     check("chain_gate_timing", first_front_edge == start_cycle + 2 && front_edges == 10
           && all_unit_edges == 40 && hist_edges == 10 && bank_edges == 10 && framer_edges == 10
           && obuf_edges == 10 && interp_b_edges == 0);
 
-    // Channel B on its own enable
+    // Each unit enable opens its own gates
+    pulse_enable(5);
+    check("channel_b_gate", interp_b_edges == 10 && all_unit_edges == 0 && front_edges == 0);
+    pulse_enable(0);
+    check("front_gates", front_edges == 10 && estimator_edges == 10 && hist_edges == 10
+          && all_unit_edges == 10 && corrector_edges == 0 && framer_edges == 0);
+    pulse_enable(1);
+    check("corrector_gates", corrector_edges == 10 && bank_edges == 10 && all_unit_edges == 0
+          && front_edges == 0 && hist_edges == 0);
+    pulse_enable(2);
+    check("generator_gate", generator_edges == 10 && all_unit_edges == 10 && corrector_edges == 0);
+    pulse_enable(3);
+    check("align_gates", align_edges == 10 && align_ram_edges == 10 && all_unit_edges == 10
+          && hist_edges == 0);
+    pulse_enable(4);
+    check("interp_a_gate", interp_a_edges == 10 && all_unit_edges == 10 && interp_b_edges == 0);
+    pulse_enable(6);
+    check("framer_gates", framer_edges == 10 && obuf_edges == 10 && all_unit_edges == 0
+          && corrector_edges == 0);
+
+    // The chain's enable clocks nothing and keeps the macros busy
     clear_counts();
-    chan_b_run = 1'b1;
-    repeat (10) @(negedge clk);
-    chan_b_run = 1'b0;
-    repeat (5) @(negedge clk);
-    check("channel_b_gate", interp_b_edges == 10 && front_edges == 0);
+    @(negedge clk);
+    chain_en = 1'b1;
+    repeat (3) @(negedge clk);
+    ok = !macros_idle;
+    chain_en = 1'b0;
+    repeat (3) @(negedge clk);
+    check("chain_enable_holds_macros", ok && macros_idle && front_edges == 0 && all_unit_edges == 0
+          && corrector_edges == 0 && framer_edges == 0);
 
     // Framer runs on while busy
     clear_counts();
