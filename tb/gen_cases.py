@@ -60,6 +60,7 @@ class Run:
         self.labels = []
         self.irq_checks = []
         self.measure = None
+        self.model_checks = []
         self.sweep_starts = []
         self.sweep_number = 0
         self.reflectors = pins.DEFAULT_REFLECTORS
@@ -247,7 +248,7 @@ def run_partial():
     return run
 
 
-def run_window(window, lengths, title, later=(), every=False, loud=False):
+def run_window(window, lengths, title, later=(), every=False, loud=False, gaps=False):
     laser = steady_laser(20 + window)
     run = Run("window%d" % window, title, laser, 20 + window)
     if loud:
@@ -291,6 +292,8 @@ def run_window(window, lengths, title, later=(), every=False, loud=False):
     run.read(t, STATUS)
     run.read(t, SWEEP_COUNT)
     run.irq_checks.append(run.spi_free + 4)
+    if gaps:
+        gaps_phase(run, laser, window)
     run.finish(run.spi_free + 20)
     return run
 
@@ -529,7 +532,8 @@ def run_meeting():
 
 def run_long():
     laser = steady_laser(61)
-    run = Run("long", "buffer full and empty, sweeps longer than 8,192 samples", laser, 61)
+    run = Run("long", "buffer full and empty, sweeps longer than 8,192 samples, the framer stopped with pairs "
+              "queued, then BIST", laser, 61)
     t = run.boot()
 
     # Too fine a grid fills the buffer
@@ -564,6 +568,7 @@ def run_long():
     run.read(k + 96 + 600 + 300, STATUS)
     run.read(run.spi_free, SWEEP_COUNT)
     run.irq_checks.append(run.spi_free + 4)
+    drain_phase(run, laser)
     run.finish(run.spi_free + 20)
     return run
 
@@ -571,7 +576,8 @@ def run_long():
 def run_resets():
     laser = steady_laser(71)
     laser.bases[1] = 0.028
-    run = Run("resets", "each reset alone and together, at its minimum length, in mid-traffic",
+    run = Run("resets", "each reset alone and together, at its minimum length, in mid-traffic, then channel B "
+              "off from reset and switched by sweep",
               laser, 71, "+verilator+rand+reset+2 +verilator+seed+7")
     grid = grid_for(laser, 0.49)
 
@@ -629,6 +635,7 @@ def run_resets():
     run.read(run.spi_free, CTRL)
     run.read(run.spi_free, SWEEP_COUNT)
     run.irq_checks.append(run.spi_free + 4)
+    chan_b_phase(run, laser)
     run.finish(run.spi_free + 200)
     return run
 
@@ -705,16 +712,104 @@ def run_bist_reset():
     return run
 
 
+def drain_phase(run, laser):
+    """A long sweep whose fast end queues pairs, a gap that stops the framer's window, then BIST."""
+    t = run.spi_free + 10
+    run.label(t, "drain")
+    run.write(t, STATUS, 0x3F)
+    run.configure(run.spi_free, irq_mask=1 << ofdr_model.BIST_DONE, gain=128, grid=mean_grid(laser, 0.6, 2048),
+                  sweep_len=2048)
+    k = run.sync(run.spi_free + 10)
+    number = run.sweep_number
+    last = k + pins.LEAD + 2048 - 1
+
+    def queued_at_end(result):
+        late = [pair for pair in result.pairs if pair.sweep == number and pair.bus > last + 130]
+        if len(late) < 50:
+            return ["only %d pairs leave the bus after the framer's window" % len(late)]
+        print("%-10s %d pairs leave the bus after the framer's window closes" % (run.name, len(late)))
+        return []
+
+    run.model_checks.append(queued_at_end)
+
+    # BIST once the buffer has drained, then a sweep from a stopped chain
+    t = last + 1300
+    run.read(t, STATUS)
+    frame = run.write(run.spi_free, CTRL, CHAN_B_EN | BIST_START)
+    wait = run.spi_free + 4
+    assert wait < ofdr_model.served_edge(frame) + ofdr_model.BIST_CYCLES, "irq wait starts after the end of BIST"
+    run.schedule.wait_irq(wait, 80000)
+    run.irq_checks.append(wait + 8)
+    t = wait + 4
+    run.spi_free = t
+    run.read(t, STATUS)
+    run.read(t, BIST_RESULT)
+    run.write(t, STATUS, 0x3F)
+    run.irq_checks.append(run.spi_free + 4)
+    run.write(run.spi_free, SWEEP_LEN, 1024)
+    run.write(run.spi_free, GRID, grid_for(laser, 0.49))
+    k = run.sync(run.spi_free + 10)
+    run.read(k + pins.LEAD + 1024 + 300, STATUS)
+    run.read(run.spi_free, SWEEP_COUNT)
+
+
+# Distances from a sweep's last sample to the next sample 0: back to back, across the
+# closing of the framer, generator, interpolators and corrector, of the alignment delay
+# and of the front end, and a long gap
+GAPS = (1, 20, 22, 25, 27, 36, 38, 132, 134, 200, 201, 400)
+
+
+def gaps_phase(run, laser, window, length=1024):
+    """Equal sweeps back to back and with gaps across every unit's window, with instants on last samples."""
+    t = run.spi_free + 10
+    run.label(t, "gaps")
+    run.configure(t, window=window, gain=96, grid=grid_for(laser, 0.49, length), sweep_len=length)
+    k = run.sync(run.spi_free + 400)
+    numbers = [run.sweep_number]
+    for gap in GAPS:
+        k = run.sync(k + length + gap - 1)
+        numbers.append(run.sweep_number)
+    last = k + pins.LEAD + length - 1
+
+    def instants_on_last_samples(result):
+        ends = {number: end for number, _, _, end, _ in result.sweeps}
+        hits = {pair.sweep for pair in result.pairs if pair.sweep in numbers and pair.sample == ends.get(pair.sweep)}
+        if len(hits) < 3:
+            return ["%d sweeps have an instant on their last sample" % len(hits)]
+        print("%-10s instants on the last sample of sweeps %s" % (run.name, sorted(hits)))
+        return []
+
+    run.model_checks.append(instants_on_last_samples)
+    run.read(last + 300, STATUS)
+    run.read(run.spi_free, SWEEP_COUNT)
+    run.irq_checks.append(run.spi_free + 4)
+
+
+def chan_b_phase(run, laser):
+    """Channel B off for the first sweeps after rst_n, then on and off by sweep."""
+    t = run.configure(run.spi_free, ctrl=0, gain=128, grid=grid_for(laser, 0.49, 300), sweep_len=300)
+    run.label(t, "chan_b")
+    k = run.sync(t + 10)
+    for ctrl, gap in ((0, 0), (CHAN_B_EN, 0), (0, 0), (CHAN_B_EN, 40), (0, 40), (CHAN_B_EN, 400), (0, 400),
+                      (CHAN_B_EN, 0)):
+        frame = run.write(k + 120, CTRL, ctrl)
+        assert ofdr_model.served_edge(frame) + sweep_ctrl.DECISION < k + 300 + gap, "CTRL write misses the next sweep"
+        k = run.sync(k + 300 + gap)
+    run.read(k + pins.LEAD + 300 + 300, STATUS)
+    run.read(run.spi_free, SWEEP_COUNT)
+    run.irq_checks.append(run.spi_free + 4)
+
+
 RUNS = [
     run_workload,
     run_idle,
     run_partial,
-    lambda: run_window(16, [1024, 1024, 1024], "W = 16, first three sweeps after reset, then W = 17 to 127",
-                       every=True),
+    lambda: run_window(16, [1024, 1024, 1024], "W = 16, first three sweeps after reset, then W = 17 to 127, "
+                       "then gaps across the unit windows", every=True, gaps=True),
     lambda: run_window(37, [2048, 512, 2048], "odd W = 37, a short sweep after a long one, clipping main channels",
                        loud=True),
-    lambda: run_window(128, [1024, 1024, 1024], "W = 128, then 122 from a restart and 120 back to back",
-                       later=((122, 1024), (120, 1024))),
+    lambda: run_window(128, [1024, 1024, 1024], "W = 128, then 122 from a restart and 120 back to back, "
+                       "then gaps across the unit windows", later=((122, 1024), (120, 1024)), gaps=True),
     run_registers,
     run_bist,
     run_meeting,
@@ -868,6 +963,10 @@ def generate(run):
     samples = pins.Stimulus(run.seed, run.laser, run.reflectors).generate(run.schedule.end + 200, run.sweep_starts)
     chip = ofdr_model.Chip(run.schedule, samples, ofdr_model.compose)
     result = chip.run()
+    for check in run.model_checks:
+        errors = check(result)
+        if errors:
+            raise ofdr_model.ModelError("run %s: %s" % (run.name, "; ".join(errors)))
     run.segments = segments_of(result, run.schedule.end)
     run.window = throughput_window(run, result)
     run.irq_at = lambda cycle: chip.irq_level(result, cycle)
