@@ -86,42 +86,34 @@ Gating review
 -------------
 
 The workload power of run ``make_signoff2`` read partial load at 58.6% of full
-load against the limit of 55%. These rows were raised against a change that
-gives each unit's root gate its own window along the sweep. They continue the
-numbering of the first review.
-
-The change was built and tested on its own branch, whose last commit
-(aab6b7c) is kept in this repository's history by merge d57e7e3 without being
-applied. Its bench passed with pairs unchanged and coverage rose to 99.6% of
-lines, but the control mutants fell to 13 of 20 against the bar of 14, since
-two of the new survivors only widen a window, which no pin can see. With the
-shared sweep of row 16 the frozen gating reads 53.2% (run ``power_frozen``),
-within the limit, so the release keeps the frozen gating. The covers below
-name the branch's tests for rows 13, 14, 15 and 17.
+load against the limit of 55%, because every unit's root gate followed the
+whole chain from acceptance to 128 cycles after the last sample. These rows
+were raised against the change that gives each unit its own window. They
+continue the numbering of the first review.
 
 .. table::
 
    ===  ===================================================  ========  ==================================================  ===================================================
    No.  Failing case                                         Severity  Fix                                                 Covered by
    ===  ===================================================  ========  ==================================================  ===================================================
-   13   The framer's window closes while pairs from the      high      The framer and ``obuf_ram`` keep the framer's       unit-window branch: bench ``test=long`` (a
-        fast end of a long sweep still wait in                         ``busy`` request beside their window, so they       2,048-sample sweep whose fast end queues pairs
-        ``obuf_ram``                                                   close only with the buffer empty and the bus        past the window's close, then BIST accepted and
-                                                                       idle                                                read back); not in the release
-   14   A unit closes before its consumer's look-ahead       high      Each window closes at least one edge after its      unit-window branch: bench ``test=window16`` and
-        has used the last sample (the estimator's W/2                  consumer has taken the last sample, and windows     ``test=window128`` (equal sweeps with gaps across
-        samples, the Farrow taps)                                      of close sweeps merge                               every unit's close, instants on last samples);
-                                                                                                                           ``tests/unit/control``; not in the release
-   15   Enables inside the window (interpolator, framer      medium    Left out of the change, which touches only the      not run: workload power of the unit windows was
-        and segment-loop valid bits) save more at full                 root gate windows                                   not measured, since the change is not in the
-        load than at partial load and raise the ratio                                                                      release
+   13   The framer's window closes while pairs from the      high      The framer and ``obuf_ram`` keep the framer's       bench ``test=long`` (a 2,048-sample sweep whose
+        fast end of a long sweep still wait in                         ``busy`` request beside their window, so they       fast end queues pairs past the window's close,
+        ``obuf_ram``                                                   close only with the buffer empty and the bus        then BIST accepted and read back); the generator
+                                                                       idle                                                fails if fewer than 50 pairs are still queued
+   14   A unit closes before its consumer's look-ahead       high      Each window closes at least one edge after its      bench ``test=window16`` and ``test=window128``
+        has used the last sample (the estimator's W/2                  consumer has taken the last sample, the             (equal sweeps back to back and 12 gaps across
+        samples, the Farrow taps)                                      alignment delay after the newest tap of the last    every unit's close, an instant on the last
+                                                                       instant, and windows of close sweeps merge          sample of at least 3 sweeps); ``tests/unit/control``
+   15   Enables inside the window (interpolator, framer      medium    Left out of the change, which touches only the      workload power after each step (not run yet)
+        and segment-loop valid bits) save more at full                 root gate windows
+        load than at partial load and raise the ratio
    16   The partial run swept 1,024 samples against full     medium    Every workload runs the full-load sweep of          workload power on the frozen design with the
         load's 2,048, so its ratio mixed the sweep length              2,048 samples; partial load adds an equal gap and   shared sweep (run ``power_frozen``: 53.2%, against
         with channel B and duty                                        turns channel B off, and the 1,024-sample figure    58.6% at 1,024 samples in run ``make_signoff2``),
-                                                                       (58.6%) is kept beside it (doc/plan.rst, Power      and again on the release run
+                                                                       (58.6%) is kept beside it (doc/plan.rst, Power      then after the change (run to follow)
                                                                        and clock gating)
-   17   Channel B's interpolator runs only for its sweeps,   medium    The framer's channel B setting stays on the         unit-window branch: bench ``test=resets``
-        so its output is stale in a sweep without it                   framer clock and clears word 1 of every pair of     (channel B off after a reset from random state,
-                                                                       a sweep without channel B                           then switched by sweep); in the release channel
-                                                                                                                           B's interpolator follows the shared window
+   17   Channel B's interpolator runs only for its sweeps,   medium    The framer's channel B setting stays on the         bench ``test=resets`` (channel B off for the
+        so its output is stale in a sweep without it                   framer clock and clears word 1 of every pair of     first sweeps after a reset from random state,
+                                                                       a sweep without channel B, also before copy B       then switched by sweep, back to back and with
+                                                                       was first clocked after reset                       gaps)
    ===  ===================================================  ========  ==================================================  ===================================================
