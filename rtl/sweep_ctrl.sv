@@ -48,9 +48,10 @@ module sweep_ctrl (
   localparam logic [6:0] FIRST_IDLE = 7'd127;
 
   // Window limits
-  // Each limit is a unit's opening or closing offset, counted from the edge
-  // that captures sample 0 or the last sample, less the three edges from a
-  // count to its root gate. The alignment delay opens on the age instead.
+  // A first limit is the unit's opening edge after sample 0 less the three
+  // edges from a count to its root gate. A drain limit is DRAIN_LOAD less the
+  // closing edge after the last sample, plus the same three edges. The
+  // alignment delay opens on the age instead.
   localparam logic [6:0] ALIGN_AGE = 7'd74;
   localparam logic [6:0] CORRECTOR_FIRST = 7'd85;
   localparam logic [6:0] GENERATOR_FIRST = 7'd88;
