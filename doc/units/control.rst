@@ -390,7 +390,7 @@ channel B on for one sweep of each pair and off for the other.
    ``tb_spi``         12     first frame after ``rst_n``, frames one period apart, cut and
                              long frames, 26 clock phases, ``rst_n`` at each cycle of a read
                              and of a write crossing, soft reset
-   total              51     UNIT_RESULT
+   total              51     51 passed, 0 failed (run ``unit_windows``)
    =================  =====  ===============================================================
 
 The suite was run once on each of four planted faults, each in a copy of the
