@@ -4,8 +4,8 @@ Run ir_trace: why the IR map and sign-off read the drop differently
 On the database of run ``make_release3``, ``scripts/ir_map.py`` reads the
 static drop at VDD 0.46% and VSS 0.61% of 1.2 V at 74.5 mW, and the sign-off
 command VDD 0.389% and VSS 0.308% with a power figure of 119.6 mW. Per
-milliwatt the script reads about twice the sign-off's drop on VDD and three
-times on VSS. This run looked at two differences between the two.
+power figure the script reads about twice the sign-off's drop on VDD and
+three times on VSS. This run looked at the differences between the two.
 
 What was run
 ------------
@@ -32,16 +32,18 @@ Findings
   and each via's resistance; its values equal those of the platform's
   technology LEF, which the script's session uses.
 - Load. The sign-off command charges 61,620 instances with 64.29 mW in all
-  on VSS, 10.93 mW of it in the seven SRAMs and none in the pads, against
-  74.5 mW in the script. Its 119.6 mW power figure is therefore not the load
-  of its IR check. The lower load explains about 14% of the difference, not
-  a factor of two or three.
+  on each net, 10.93 mW of it in the seven SRAMs and none in the pads,
+  against 74.5 mW in the script. Its 119.6 mW power figure is therefore not
+  the load of its IR check. Per milliwatt of that load the two agree on VDD
+  (0.0726 mV/mW in sign-off, 0.0744 in the script), but not on VSS (0.0574
+  against 0.098, 1.7 times).
 
 What is open
 ------------
 
-The remaining difference was not traced. Both solve the same grid with the
-same layer values; what differs and was not compared is how each spreads an
-instance's current over its supply pins and how the sign-off command's
-conversion of the net's pins into wires changes the grid near the pads. Both
-read well under the limit of 2% per rail at 1.25 times full load.
+The VSS difference was not traced. Both solve the same grid with the same
+layer values and, for VDD, give the same drop per milliwatt; what differs on
+VSS alone and was not compared is how each spreads an instance's current
+over its ground pins and how the sign-off command's conversion of the net's
+pins into wires changes the VSS grid near the pads. Both read well under the
+limit of 2% per rail at 1.25 times full load.

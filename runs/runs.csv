@@ -55,4 +55,4 @@ c7e,c7c's database,rounds slow_fix (slew margin 2.25 ns) fast_fix and fast_shift
 mutants_windows,unit windows on the current flow (0c1d44c),signoff --only lock to mutants with patience 16: bench 16 of 16; coverage 99.5 and 99.0%; mutants 27 of 30 and 13 of 20 (bar 14),not run,not run,not run,not run,not run,3166275,not measured,gating_synth.rst
 power_cts_frozen,full RTL TAPS 3 (make_release3's clock tree database),workload power on placement estimates: idle 4.3% and partial 53.3% of 58.695 mW,not run,not run,not run,not run,not run,3166275,not measured,gating_synth.rst
 power_cts_windows,unit windows (0c1d44c; make cts on 4 threads),workload power on placement estimates: idle 4.4% and partial 52.3% of 60.368 mW,not run,not run,not run,not run,not run,3166275,not measured,gating_synth.rst
-ir_trace,make_release3's final database,IR grid with the script's feed (VDD 0.46% VSS 0.61%) and with the sign-off command's feed at the TopMetal2 pins (VDD 0.64% VSS 0.73%) at 74.5 mW; sign-off's IR load 64.29 mW,not run,not run,not run,not run,not run,3166275,not measured,ir_trace.rst
+ir_trace,make_release3's final database,IR grid with the script's feed (VDD 0.46% VSS 0.61%) and with the sign-off command's feed at the TopMetal2 pins (VDD 0.64% VSS 0.73%) at 74.5 mW; sign-off's IR load 64.29 mW: VDD agrees per mW and VSS differs 1.7 times,not run,not run,not run,not run,not run,3166275,not measured,ir_trace.rst
