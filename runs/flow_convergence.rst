@@ -256,8 +256,12 @@ run ``make_release2``, which equal those of run ``make_release3``.
 What is open
 ------------
 
-- The fix is now in the flow that ``make signoff`` runs; run
-  ``make_converge`` judges it from a clean checkout.
+- The fix is now in the flow that ``make signoff`` runs. Run
+  ``make_converge``, from a clean checkout on 8 threads, repeated the
+  trial's databases byte for byte and passed sign-off
+  (runs/make_converge.rst).
+- The ECO still needs nine rounds: the hold rounds, the port clocks and the
+  SRAM inputs are classes that the flow before routing does not repair.
 - The detours themselves remain: the corrector banks reach the core's east
   edge, and the placer spreads ``u_sweep_corrector`` and ``u_lsq_estimator``
   north and south of them. A floorplan with a vertical channel east of the

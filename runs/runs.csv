@@ -56,3 +56,4 @@ mutants_windows,unit windows on the current flow (0c1d44c),signoff --only lock t
 power_cts_frozen,full RTL TAPS 3 (make_release3's clock tree database),workload power on placement estimates: idle 4.3% and partial 53.3% of 58.695 mW,not run,not run,not run,not run,not run,3166275,not measured,gating_synth.rst
 power_cts_windows,unit windows (0c1d44c; make cts on 4 threads),workload power on placement estimates: idle 4.4% and partial 52.3% of 60.368 mW,not run,not run,not run,not run,not run,3166275,not measured,gating_synth.rst
 ir_trace,make_release3's final database,IR grid with the script's feed (VDD 0.46% VSS 0.61%) and with the sign-off command's feed at the TopMetal2 pins (VDD 0.64% VSS 0.73%) at 74.5 mW; sign-off's IR load 64.29 mW: VDD agrees per mW and VSS differs 1.7 times,not run,not run,not run,not run,not run,3166275,not measured,ir_trace.rst
+make_converge,full RTL TAPS 3 (commit 2cd1899),make signoff from a clean checkout on 8 threads: repair after global route on fitted layer values and nine ECO rounds; SIGNOFF PASS 28 passed; every own script passed,+0.249 (signoff),0,+0.053 (signoff),0.10,0 (router),3166275,924125 (signoff cell area),make_converge.rst

@@ -8,35 +8,34 @@ optical-frequency grid with Farrow interpolators. Resampled pairs leave on a
 16-bit bus with a forwarded clock. The chip is built flat in IHP SG13G2 with
 79 pads and seven SRAM macros, on a die of 2,240 x 2,840 um.
 
-**Sign-off: SIGNOFF PASS. Release 1.0: design and flow of commit 0987851;
-tag `v1.0` marks the commit that adds this run's records to it.**
-Run `make_release3` (runs/make_release3.rst) is `make signoff` from a clean
-checkout of commit 0987851 with an empty `HOME`, on 8 threads, run once from
+**Sign-off: SIGNOFF PASS. Release 1.1: design and flow of commit 2cd1899;
+tag `v1.1` marks the commit that adds this run's records to it.**
+Run `make_converge` (runs/make_converge.rst) is `make signoff` from a clean
+checkout of commit 2cd1899 with an empty `HOME`, on 8 threads, run once from
 start to end: it printed `SIGNOFF PASS ofdr_chip: 28 passed; not applicable:
 lock, frozen, rebuilt, levels, faults, record`, and every one of the
 project's own scripts passed on its database. In the same clone,
-`signoff run --release` printed `SIGNOFF PASS ofdr_chip: 29 passed`, and the
-hand-off views were written and read back. Each of its databases is
-byte-identical to that of the earlier run `make_release2`
-(runs/make_release2.rst). The commits after 0987851 change only documents
-and records, and add a flow trial in `flow/trials/converge/` that
-`make signoff` does not run (runs/flow_convergence.rst).
+`signoff run --release` printed `RELEASE_LINE`, and the hand-off views were
+written and read back. Against release 1.0 (run `make_release3`, commit
+0987851, tag `v1.0`), the flow repairs after global route on layer values
+fitted to the extraction, and its ECO has a ninth round (runs/make_converge.rst,
+runs/flow_convergence.rst). The commits after 2cd1899 change only documents
+and records, and add a trial in `flow/trials/ir_feed/` that `make signoff`
+does not run (runs/ir_trace.rst).
 
 <img src="runs/routed.png" width="360" alt="routed ofdr_chip">
 
-The routed core (runs `make_release2` and `make_release3`, byte-identical):
-`hist_ram` on the north edge, the four corrector banks in the middle with the
-root clock gates between the pairs, `align_ram` at the west and `obuf_ram` at
-the south-east, inside the pad ring. The pads themselves are left out of the picture; `runs/pad_map.png`
+The routed core (run `make_converge`): `hist_ram` on the north edge, the four
+corrector banks in the middle with the root clock gates between the pairs,
+`align_ram` at the west and `obuf_ram` at the south-east, inside the pad
+ring. The pads themselves are left out of the picture; `runs/pad_map.png`
 shows them.
 
 ## Targets and results
 
-Figures come from run `make_release3` (commit 0987851, runs/make_release3.rst),
+Figures come from run `make_converge` (commit 2cd1899, runs/make_converge.rst),
 from its sign-off run and from the project's scripts on its database, unless
-the row says otherwise. Its databases and figures equal those of run
-`make_release2` (runs/make_release2.rst), whose pictures and tables in
-runs/ therefore stand for both.
+the row says otherwise.
 
 | Target | Limit | Measured | Run or script | State |
 | --- | --- | --- | --- | --- |
@@ -45,14 +44,14 @@ runs/ therefore stand for both.
 | Testbench on RTL and both netlists | 12 runs pass | 16 of 16 bench items; gatesim 24 of 24 | sign-off bench and gatesim | met |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | sign-off coverage | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20, exactly at the bars (runs/mutants.rst) | sign-off mutants | met |
-| Setup in every mode at slow, typical and fast | no negative slack | worst +0.275 ns (func and bist, fast); +0.353 ns at slow, +0.409 ns at typical | sign-off slack | met |
-| Hold in every mode at slow, typical and fast | no negative slack | worst +0.095 ns (shift and func, fast) | sign-off slack | met |
-| Port registers, clock pin slew | within 0.5 ns (1.2 ns in shift); 150 ps at the typical corner | 0.407 ns (`bus_data[4]`, slow); 1.083 ns in shift; 70.0 ps; 21 of 21 items | sign-off clocks | met |
+| Setup in every mode at slow, typical and fast | no negative slack | worst +0.249 ns (func and bist, fast); +0.255 ns at slow, +0.370 ns at typical | sign-off slack | met |
+| Hold in every mode at slow, typical and fast | no negative slack | worst +0.053 ns (shift, func and bist, fast) | sign-off slack | met |
+| Port registers, clock pin slew | within 0.5 ns (1.2 ns in shift); 150 ps at the typical corner | 0.434 ns (`bus_data[13]`, slow); 1.101 ns in shift; 66.1 ps; 21 of 21 items | sign-off clocks | met |
 | Slew, capacitance, fanout | Liberty's limits | 28 of 28 items | sign-off electrical | met |
-| Static IR drop | 1.6% at full load (2% per rail at 1.25 times full load) | VDD 4.66 mV (0.389%), VSS 3.69 mV (0.308%) at full load (119.6 mW), so 0.49% and 0.38% at 1.25 times; `scripts/ir_map.py` reads VDD 0.46% and VSS 0.61% (0.58% and 0.76% at 1.25 times) at 74.5 mW | sign-off ir; `scripts/ir_map.py` | met |
+| Static IR drop | 1.6% at full load (2% per rail at 1.25 times full load) | VDD 4.67 mV (0.389%), VSS 3.70 mV (0.308%) at full load (119.6 mW), so 0.49% and 0.39% at 1.25 times; `scripts/ir_map.py` reads VDD 0.50% and VSS 0.61% (0.62% and 0.76% at 1.25 times) at 74.6 mW | sign-off ir; `scripts/ir_map.py` | met |
 | DRC with density, LVS | clean | DRC clean (3 of 3 items), LVS clean (26 of 26 items) | sign-off drc, lvs | met |
 | Routing, antennas, equivalence, RTL check | clean, proved | every item passed | sign-off routing, antenna, equiv, rtl | met |
-| Idle and partial standard-cell power | at most 15% and 55% of full load | idle 4.7%, partial 53.3% of 59.11 mW with the shared 2,048-sample sweep (58.6% with 1,024-sample sweeps in run `make_signoff2`) | `scripts/power_workloads.py` | met |
+| Idle and partial standard-cell power | at most 15% and 55% of full load | idle 4.7%, partial 53.3% of 59.15 mW with the shared 2,048-sample sweep (58.6% with 1,024-sample sweeps in run `make_signoff2`) | `scripts/power_workloads.py` | met |
 | Clock gating | at least 90% of flops | 97.0% of 5,381 | `scripts/gating_share.py` | met |
 | Scan shift through every chain | all chains | 8 chains of 672 to 673 flops shift, load, capture and unload exactly | `scripts/scan_shift.py` | met |
 | Memory BIST on the final netlist | all seven macros pass; a planted fault is reported | BIST_RESULT 0x100 clean, exactly bit 5 with a stuck bit in `bank_ram2` | `scripts/bist_netlist.py` | met |
@@ -63,37 +62,45 @@ runs/ therefore stand for both.
 
 The IR map at full load is `runs/ir_map.png`, the pad map `runs/pad_map.png`
 and the workload power table `runs/power_workloads.rst`, all from run
-`make_release3` (equal to those of run `make_release2`). The package and
-board view of the chip is doc/integration.rst.
+`make_converge`. The package and board view of the chip is
+doc/integration.rst.
 
 ## Open items
 
 Nothing is open at sign-off; `signoff/pending` is empty. These weaknesses
 stand:
 
-- The ECO needs eight rounds (about 2 h 5 min on 8 threads in run
-  `make_release3`). Its cause is known: the corrector banks reach the
-  core's east edge and leave only Metal5, which runs east to west, above
-  them, so nets between logic north and south of a bank pair detour round
-  it (228 nets over 500 um longer than their half-perimeter), and placement
-  estimates read them at their half-perimeter (-0.020 ns against -5.242 ns
-  extracted on the routed flow database). A trial that repairs after global
-  route with layer values fitted to the extraction cut that to -0.383 ns
-  and met setup after four rounds, where the current flow misses it by
-  1.147 ns; with all eight rounds it still missed shift hold by 0.207 ns
-  and slew on 6 pins, so it is not in the flow that `make signoff` runs
-  (runs/flow_convergence.rst).
+- The ECO still runs nine rounds (2 h 20 min on 8 threads in run
+  `make_converge`). The flow now repairs after global route on layer values
+  fitted to the extraction, since nets between logic north and south of a
+  corrector bank pair detour round it (228 nets over 500 um longer than
+  their half-perimeter), which placement estimates cannot see. That took
+  setup at the first round's start from -5.24 to -0.38 ns and left no chain
+  of repair buffers to thin, but the hold rounds, the port clocks and the
+  SRAM inputs still need their rounds, and the detours themselves remain:
+  a floorplan that opens a channel east of the banks was not tried
+  (runs/flow_convergence.rst, runs/make_converge.rst).
 - The margins of the last slow round (SRAM outputs over 56 of 64 fF, nets
-  over 270 of 300 fF, chain heads over 0.45 of 0.5 ns) were set from the
-  misses of trial runs, not derived. The bus hold at the slow corner rests
-  on delay cells placed by the rounds.
-- Per-unit gate windows were built and tested on a branch kept in the history
-  (merge d57e7e3), but they leave the control mutants at 13 of 20 against 14,
-  so the release keeps the frozen gating.
+  over 270 of 300 fF, pins over 2.25 of 2.507 ns, chain heads over 0.45 of
+  0.5 ns) were set from the misses of trial runs, not derived. The bus hold
+  at the slow corner rests on delay cells placed by the rounds.
+- The layer values of the repair after global route are a fit to the
+  extraction of one routed database; their resistances were not compared
+  with the kit's documents.
+- Per-unit gate windows were built and tested on a branch kept in the
+  history (merges d57e7e3 and aa72ab7). At the clock tree they read partial
+  load at 52.3% against 53.3% for the frozen gating, but they leave the
+  control mutants at 13 of 20 against 14, because a window that is too
+  wide changes no pin, so the release keeps the frozen gating
+  (runs/gating_synth.rst).
 - Mutants pass exactly at the bars; the ten survivors are judged one by one
   in runs/mutants.rst.
-- `scripts/ir_map.py` and sign-off read VSS differently (0.61% against
-  0.31% of 1.2 V); the cause has not been traced.
+- `scripts/ir_map.py` and sign-off read VSS differently. Per milliwatt of
+  the load that each solves, they agree on VDD, and the script reads 1.7
+  times the sign-off's drop on VSS; the feed was ruled out, the rest was not
+  traced (runs/ir_trace.rst).
+- The `out_clk` arcs of the Liberty models carry edges that do not follow
+  from the inverted clock (doc/integration.rst, Timing models).
 
 ## Layout of the repository
 
@@ -124,7 +131,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command, step by step with a summary: lock, design, bench, coverage and mutants; unit tests; the irq proof; the four-state simulation; synthesis and placement with the floorplan and clock-gating checks; the early sign-off run |
-| `make signoff` | from a clean checkout: flow to GDS, the eight ECO rounds, seal ring and fill, the full sign-off run and the project's own scripts, with a summary in `build/flow/signoff_all/summary.txt` |
+| `make signoff` | from a clean checkout: flow to GDS, the nine ECO rounds, seal ring and fill, the full sign-off run and the project's own scripts, with a summary in `build/flow/signoff_all/summary.txt` |
 | `make gds`, `make eco`, `make finish-gds` | the stages of `make signoff` one at a time |
 | `make handoff`, `make check-views` | GDS, LEF, Liberty and SPEF of each corner, netlist and SDC in `build/flow/handoff`, and their read-back in KLayout, OpenROAD and OpenSTA |
 | `signoff run signoff/ofdr_chip.toml -D flow=build/flow --release` | the release bars on the database of `make signoff` |
