@@ -179,3 +179,18 @@ In the clone of the release run ``make_release3``, after ``make signoff``,
 ``make check-views`` printed ``check_views: PASS, 12 views read back`` with
 the same figures as above. The views equal those of run ``make_release2``
 but for dates in the SPEF and GDS headers (runs/make_release3.rst).
+
+Views of run make_converge
+--------------------------
+
+In the clone of run ``make_converge`` (release 1.1), after ``make
+signoff``, ``make handoff NUM_CORES=8`` wrote the 12 views (307,405,621
+bytes) from 13:19 to 13:21 UTC, and ``make check-views`` printed
+``check_views: PASS, 12 views read back`` in 27 seconds: the GDS (139.9 MB,
+top cell ``ofdr_chip``, 2,240 x 2,840 um, 57 layers, 524 cells) in KLayout,
+the LEF (63 signal and 4 supply pins) and the netlist (62,040 instances,
+59,685 nets) in OpenROAD, the three Liberty models, the three SPEF (59,618
+nets each, no net partly annotated) and the three SDC in OpenSTA. Against
+the views of release 1.0, the LEF and the three SDC are byte-identical; the
+netlist, the Liberty models, the SPEF and the GDS differ, since the routed
+layout does.

@@ -168,3 +168,22 @@ is byte-identical to that of run ``make_release3``).
    pad_map               0.1      the pad ring matches the plan's pad map (runs/pad_map.png)
    check_floorplan       0.0      pass
    ====================  =======  ===================================================================
+
+Release bars
+------------
+
+In the same clone, once the recorded sign-off had written runs/signoff.csv,
+``signoff run signoff/ofdr_chip.toml -D flow=build/flow --release -j 6``
+ran from 12:42 to 13:19, beside the project's scripts, and printed
+``SIGNOFF PASS ofdr_chip: 29 passed; not applicable: lock, frozen, rebuilt,
+levels, faults``. Its record check (20 of 20 items) compared its figures with
+those that the recorded run had just written, which are the committed
+runs/signoff.csv.
+
+Hand-off views
+--------------
+
+After ``make signoff`` had ended, ``make handoff NUM_CORES=8`` wrote the 12
+views (307,405,621 bytes) from the run's database and sealed GDS, and ``make
+check-views`` read every one back and printed ``check_views: PASS, 12 views
+read back`` (runs/handoff_views.rst).

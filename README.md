@@ -15,8 +15,8 @@ checkout of commit 2cd1899 with an empty `HOME`, on 8 threads, run once from
 start to end: it printed `SIGNOFF PASS ofdr_chip: 28 passed; not applicable:
 lock, frozen, rebuilt, levels, faults, record`, and every one of the
 project's own scripts passed on its database. In the same clone,
-`signoff run --release` printed `RELEASE_LINE`, and the hand-off views were
-written and read back. Against release 1.0 (run `make_release3`, commit
+`signoff run --release` printed `SIGNOFF PASS ofdr_chip: 29 passed`, and the
+hand-off views were written and read back. Against release 1.0 (run `make_release3`, commit
 0987851, tag `v1.0`), the flow repairs after global route on layer values
 fitted to the extraction, and its ECO has a ninth round (runs/make_converge.rst,
 runs/flow_convergence.rst). The commits after 2cd1899 change only documents
@@ -57,7 +57,7 @@ the row says otherwise.
 | Memory BIST on the final netlist | all seven macros pass; a planted fault is reported | BIST_RESULT 0x100 clean, exactly bit 5 with a stuck bit in `bank_ram2` | `scripts/bist_netlist.py` | met |
 | No control output unknown after reset | four-state simulation | every control output 0 or 1 from cycle 3 | `scripts/four_state.py` | met |
 | `irq` two-cycle path | proved | proved by k-induction (run `irq_proof`) | `make irq-proof` | met |
-| Hand-off views | written and read back | 12 views (294 MB) written by `make handoff` and read back by `make check-views` (PASS) in the clone of run `make_release3`: GDS, LEF, netlist, Liberty and SPEF at slow, typical and fast, three SDC | `make handoff`, `make check-views` | met |
+| Hand-off views | written and read back | 12 views (307 MB) written by `make handoff` and read back by `make check-views` (PASS) in the clone of run `make_converge`: GDS, LEF, netlist, Liberty and SPEF at slow, typical and fast, three SDC | `make handoff`, `make check-views` | met |
 | Planned size | first synthesis at TAPS = 3, about 47,400 logic cells (first estimate about 32,000) | 47,375 logic cells after synthesis (doc/plan.rst, Sizing) | synthesis | met |
 
 The IR map at full load is `runs/ir_map.png`, the pad map `runs/pad_map.png`
