@@ -204,6 +204,56 @@ puts "check_views: model {corner} $inputs $outputs $clocks"
             problem(f"Liberty: the {corner} model has {inputs} inputs, {outputs} outputs and {clocks} adc_clk pins")
         say(f"Liberty: {TOP}_{corner}.lib read by OpenSTA, cell {TOP} with {inputs} input and {outputs} output pins "
             "(buses and their bits, supplies as inputs)")
+    for corner in CORNERS:
+        faults = out_clk_arcs(folder / f"{TOP}_{corner}.lib")
+        for fault in faults:
+            problem(f"Liberty: {TOP}_{corner}.lib out_clk: {fault}")
+        if not faults:
+            say(f"Liberty: {TOP}_{corner}.lib out_clk: fall after the rising edge and rise after the falling edge "
+                "of adc_clk only")
+
+
+# out_clk is adc_clk forwarded inverted through a fixed delay (Interface,
+# Output bus): each edge of adc_clk moves out_clk one way only
+OUT_CLK_ARCS = {"rising_edge": {"cell_fall", "fall_transition"}, "falling_edge": {"cell_rise", "rise_transition"}}
+
+
+def out_clk_arcs(path):
+    """Problems with the out_clk arcs of one model: one arc for each adc_clk edge, each with the tables of
+    the edge that the inversion gives only, and a delay over 0 at the first load."""
+    text = path.read_text(errors="replace")
+    start = re.search(r'^\s*pin\("?out_clk"?\)\s*\{', text, re.M)
+    if not start:
+        return ["no out_clk pin"]
+    depth, end = 0, None
+    for index in range(start.end() - 1, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            end = index
+            break
+    if end is None:
+        return ["the out_clk pin group does not close"]
+    body = text[start.end():end]
+    found, faults = {}, []
+    for arc in re.split(r"\btiming\(\)\s*\{", body)[1:]:
+        kind = re.search(r"timing_type\s*:\s*(\w+)", arc)
+        related = re.search(r'related_pin\s*:\s*"?(\w+)"?', arc)
+        kind = kind[1] if kind else "none"
+        tables = set(re.findall(r"\b(cell_rise|cell_fall|rise_transition|fall_transition)\s*\(", arc))
+        found[kind] = tables
+        if not related or related[1] != "adc_clk":
+            faults.append(f"{kind} arc not from adc_clk")
+        if kind not in OUT_CLK_ARCS:
+            faults.append(f"an arc of timing_type {kind}")
+        elif tables != OUT_CLK_ARCS[kind]:
+            faults.append(f"{kind} arc with {', '.join(sorted(tables))}, expected {', '.join(sorted(OUT_CLK_ARCS[kind]))}")
+        for table in tables & {"cell_rise", "cell_fall"}:
+            values = re.search(table + r'\s*\(\w*\)\s*\{[^}]*values\("([^"]*)"', arc)
+            if not values or float(values[1].split(",")[0]) <= 0:
+                faults.append(f"{kind} {table} not over 0 ns at the first load")
+    if set(found) != set(OUT_CLK_ARCS):
+        faults.append(f"arcs {', '.join(sorted(found))}, expected {', '.join(sorted(OUT_CLK_ARCS))}")
+    return faults
 
 
 def netlist_reads(folder, corner):
