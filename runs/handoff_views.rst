@@ -146,11 +146,10 @@ the rest linked to the good views. Each failed with exit code 1:
 Left open
 ---------
 
-- The models' ``out_clk`` pin also carries a rise against the rising edge
+- The models' ``out_clk`` pin also carried a rise against the rising edge
   of ``adc_clk`` and a fall against its falling edge (0.147 ns and
-  -1.218 ns at typical) that do not follow from the inverted clock. Their
-  cause has not been found, and the integration notes point the reader to
-  the bus budget.
+  -1.218 ns at typical) that do not follow from the inverted clock. The
+  hand-off now takes them out (section "The out_clk arcs" below).
 - The models cover functional mode only. No model was compared with flat
   timing of the netlist and SPEF.
 - The LEF pins lie on the pad cells' Metal5, not on the bond pads.
@@ -194,3 +193,62 @@ nets each, no net partly annotated) and the three SDC in OpenSTA. Against
 the views of release 1.0, the LEF and the three SDC are byte-identical; the
 netlist, the Liberty models, the SPEF and the GDS differ, since the routed
 layout does.
+
+The out_clk arcs
+----------------
+
+``write_timing_model`` gives ``out_clk`` two arcs from ``adc_clk``, one of
+``timing_type : rising_edge`` and one of ``falling_edge``, and writes the
+tables of both output edges into each. ``out_clk`` is ``adc_clk`` forwarded
+inverted through a fixed delay (Interface, Output bus), so only a fall of
+``out_clk`` follows a rising edge and only a rise follows a falling edge.
+The other two tables were not physical: at typical, in the models of run
+``make_converge``, a rise 0.147 ns after the rising edge and a fall
+-0.868 ns after the falling edge at 1 pF. A tool that reads them sees
+``out_clk`` rise 0.147 ns after the rising edge of ``adc_clk``, where it
+rises 6.339 ns after the falling edge.
+
+``flow/handoff.tcl`` now walks the netlist from the ``out_clk`` pad back to
+the ``adc_clk`` pad after writing each model. Every cell on the way must be
+a buffer, an inverter or a delay cell with one signal input, so the path's
+sense is the parity of its inverters; any other cell stops the hand-off. It
+then takes the tables of the other edge out of each arc, and stops unless
+it took out exactly four. ``scripts/check_views.py`` fails a model whose
+``out_clk`` arcs are not one ``rising_edge`` arc with fall tables only and
+one ``falling_edge`` arc with rise tables only, each from ``adc_clk`` and
+over 0 ns at the first load. On the models of run ``make_converge`` it
+fails:
+
+::
+
+   rising_edge arc with cell_fall, cell_rise, fall_transition, rise_transition, expected cell_fall, fall_transition
+   falling_edge arc with cell_fall, cell_rise, fall_transition, rise_transition, expected cell_rise, rise_transition
+   falling_edge cell_fall not over 0 ns at the first load
+
+Run ``handoff_outclk`` ran ``make handoff NUM_CORES=2`` with commit f300839
+on the database and sealed GDS of run ``make_converge`` (``HANDOFF_ODB``,
+``HANDOFF_GDS`` and ``HANDOFF_DIR`` given on the command line), then ``make
+check-views``. Each session printed ``handoff: out_clk follows adc_clk
+through 19 cells with 1 inverters``, and the read-back ended
+``check_views: PASS, 12 views read back`` with a line for each model:
+``out_clk: fall after the rising edge and rise after the falling edge of
+adc_clk only``. Against the views of run ``make_converge``, the GDS, LEF,
+netlist and the three SDC are byte-identical, the SPEF differ only in their
+date line, and each Liberty model differs only by the 16 lines of the two
+tables taken out. The views of release 1.1 are therefore those of run
+``make_converge`` with these models.
+
+.. table:: The out_clk arcs kept, at 1 pF, in ns (run ``handoff_outclk``)
+
+   ======  ==========================  ==========================
+   Corner  ``out_clk`` falls after     ``out_clk`` rises after
+           ``adc_clk`` rises           ``adc_clk`` falls
+   ======  ==========================  ==========================
+   slow    9.575                       10.274
+   typ     5.713                       6.339
+   fast    3.789                       4.284
+   ======  ==========================  ==========================
+
+The walk reads the netlist's structure, not the tool's arcs: a path
+through a cell with two inputs (a clock gate or a multiplexer) is not
+handled and stops the hand-off rather than being guessed.
