@@ -79,8 +79,11 @@ The fit covers the 1,458 signal nets routed over 200 um; its median error
 on a net's capacitance is 11.5% and its 90th percentile 30.3%. The same fit
 on ``c7a``'s routing gave Metal5 0.179 fF/um and the other layers within
 0.014 fF/um of the first. The resistance fit rests on the SPEF's resistor
-sums and one value per via statement; it was not compared with the kit's
-documents.
+sums and one value per via statement. The kit's typical interconnect
+technology description (ITF, its CONDUCTOR entries) gives Metal2 to Metal5
+0.088 ohm per square at a least width of 0.2 um, which is 0.44 ohm/um for a
+least-width wire; the fit's 0.431 to 0.442 ohm/um lies within 2% of it,
+where the platform's values lie 1.4 to 5.8 times above it.
 
 Fix tried
 ---------

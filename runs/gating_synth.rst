@@ -95,7 +95,10 @@ figures of the release.
 
 The unit windows take 1.0 point off the partial ratio, to about the 52%
 aimed at, but their own clock tree and synthesis raise full-load power by
-1.7 mW. Partial load is within its limit of 55% with either design. Since
+1.7 mW, all of it in the clock tree (25.048 to 26.752 mW), and partial-load power rises
+too, from 31.277 to 31.552 mW. The ratio falls only because full load
+rises more than partial load: at the partial load that the ratio stands
+for, the windows save no power. Partial load is within its limit of 55% with either design. Since
 the windows cost the control-mutant bar (13 of 20 against 14) and the
 release counts only the pin-level bench, which cannot see a window that
 is too wide, the release keeps the frozen gating.

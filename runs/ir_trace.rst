@@ -38,12 +38,60 @@ Findings
   (0.0726 mV/mW in sign-off, 0.0744 in the script), but not on VSS (0.0574
   against 0.098, 1.7 times).
 
+How the load is given (run ir_load)
+-----------------------------------
+
+Run ``ir_load`` (``flow/trials/ir_feed/load_map.tcl`` and
+``load_swap.tcl``, 2 to 4 threads, on the final database of run
+``make_converge`` with its full-load activity) compared the two loads
+instance by instance and then gave the script's grid session each
+instance's power directly, as the sign-off command's grid session does.
+
+- ``load_map.tcl`` wrote each instance's power as the script's session
+  charges it: 74.569 mW on 181,720 instances. The sign-off command's session
+  (``ir/VSS.tcl`` of the run's sign-off report) gives 64.313 mW to 61,705
+  instances. On the instances that both name, the script's powers are 1.10
+  to 1.13 times sign-off's in every 500 um square of the core, and 0.703
+  against 0.630 mW within 100 um of the worst VSS pin; the seven SRAMs take
+  13.1 mW in the script and 10.9 mW in sign-off. So the two loads are spread
+  alike, and the script's is about 12% higher.
+- Both put the worst VSS drop on the same pin,
+  ``u_core.u_lsq_estimator.u_step_product.sum[12]`` at (1050, 2363), with
+  7.30 mV in the script against 3.70 mV in sign-off, but the mean VSS drop
+  over all cell pins is 1.56 mV in the script and 2.82 mV in sign-off (VDD:
+  1.92 against 3.99 mV). Sign-off's drop is the flatter, the script's the
+  peakier.
+- ``load_swap.tcl`` repeats the script's session, with the same feed, but
+  reads no activity and gives each instance its power with
+  ``psm::set_inst_power``. With the activity instead (control), it repeats
+  the map: VDD 5.97 mV, VSS 7.30 mV. With the script's own per-instance
+  powers (74.6 mW), it reads VDD 39.5 mV (3.29%) and VSS 25.9 mV (2.16%);
+  with sign-off's (64.3 mW, the instances it leaves out taking their
+  default activity, 85.8 mW in all) 39.2 and 25.4 mV; with the script's
+  powers but none given to the SRAMs, 39.1 and 25.8 mV.
+
+So the same grid and the same powers read over five times the drop when the
+powers are given per instance rather than taken from the activity, in the
+same session, and the SRAMs are not why. The two ways of giving the load
+therefore do not give comparable figures, and a comparison per milliwatt
+between the script and sign-off, as above, does not hold. Which of the two
+ways the solver models correctly was not found: the solver's source was not
+read, and no hand calculation of the grid was made.
+
 What is open
 ------------
 
-The VSS difference was not traced. Both solve the same grid with the same
+The VSS difference was not traced, and run ``ir_load`` shows that a
+per-milliwatt comparison does not explain it: the solver reads five times
+the drop in the script's session when the same powers are given per
+instance, which is how the sign-off command gives them. Both solve the same grid with the same
 layer values and, for VDD, give the same drop per milliwatt; what differs on
 VSS alone and was not compared is how each spreads an instance's current
 over its ground pins and how the sign-off command's conversion of the net's
-pins into wires changes the VSS grid near the pads. Both read well under the
-limit of 2% per rail at 1.25 times full load.
+pins into wires changes the VSS grid near the pads. The sign-off command
+(0.389% and 0.308%) and the IR map (0.50% and 0.61%) both read well under
+the limit of 2% per rail at 1.25 times full load, but the script's session
+with the load given per instance reads 3.29% on VDD at full load, over the
+limit. Until the solver's two ways of taking the load are understood, the
+drop figures of this project rest on the sign-off command's check alone,
+and the IR map is a picture of where the drop lies, as it says.

@@ -31,8 +31,14 @@ Up to placement the run's databases are byte-identical to those of run
 ``make_release3``. The clock tree database differs (64ccbd08 against
 0759fbb6), although the stage's log equals that of run ``make_release3``
 line for line except for folder names and the file that sets the layer
-values, which the flow now names for every stage; the cause of the
-difference was not looked into further.
+values, which the flow now names for every stage. Run ``cts_diff`` wrote
+both databases out as text (each layer's resistance and capacitance, each
+via's resistance, and each instance's master, place, orientation and
+status, each net's pins and rule) and compared them: they differ only in the
+stored resistance and capacitance of Metal2 to Metal5, which
+``flow/layer_rc.tcl`` sets in the technology (Metal2 0.0874 ohm per square
+and 0.000545 pF/um2 against the platform's 0.507 and 0.000846). Every
+instance, place and connection is the same.
 From the routed flow database on, every database is byte-identical to that
 of the convergence trial (runs ``c7a`` to ``c7e``, md5, first eight digits),
 which ran its stages after the clock tree on 6 threads:
