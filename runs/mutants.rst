@@ -117,6 +117,12 @@ instead of 50 s and mutants 598 s instead of 553 s. Coverage and mutants
 build the extra bench on its own. The cause of the longer bench check was not
 looked into.
 
+Run ``mutants_16d`` repeated the check on commit 6321280 with signoff
+1.6d (``--only lock,design,bench,coverage,mutants -j 4``, 295 s for the
+mutants): 26 of 30 and 14 of 20 (2 others proved equivalent), with the
+same ten survivors. Each undecided proof still ran under a processor limit
+of 20 s (``prlimit --cpu=20`` in each proof's command file).
+
 What stays open
 ---------------
 
