@@ -19,9 +19,14 @@ project's own scripts passed on its database. In the same clone,
 hand-off views were written and read back. Against release 1.0 (run `make_release3`, commit
 0987851, tag `v1.0`), the flow repairs after global route on layer values
 fitted to the extraction, and its ECO has a ninth round (runs/make_converge.rst,
-runs/flow_convergence.rst). The commits after 2cd1899 change only documents
-and records, and add a trial in `flow/trials/ir_feed/` that `make signoff`
-does not run (runs/ir_trace.rst).
+runs/flow_convergence.rst). The commits after 2cd1899 change documents and
+records, the hand-off script `flow/handoff.tcl` and its read-back
+`scripts/check_views.py`, which `make signoff` does not run, and add trials
+in `flow/trials/` that it does not run either. So `make signoff` of the
+final commit is run `make_converge`. The hand-off script now takes out the
+`out_clk` tables that the inverted forwarding does not give; run
+`handoff_outclk` wrote the release's views again from run `make_converge`'s
+database with it (runs/handoff_views.rst).
 
 <img src="runs/routed.png" width="360" alt="routed ofdr_chip">
 
@@ -48,7 +53,7 @@ the row says otherwise.
 | Hold in every mode at slow, typical and fast | no negative slack | worst +0.053 ns (shift, func and bist, fast) | sign-off slack | met |
 | Port registers, clock pin slew | within 0.5 ns (1.2 ns in shift); 150 ps at the typical corner | 0.434 ns (`bus_data[13]`, slow); 1.101 ns in shift; 66.1 ps; 21 of 21 items | sign-off clocks | met |
 | Slew, capacitance, fanout | Liberty's limits | 28 of 28 items | sign-off electrical | met |
-| Static IR drop | 1.6% at full load (2% per rail at 1.25 times full load) | VDD 4.67 mV (0.389%), VSS 3.70 mV (0.308%) at full load (119.6 mW), so 0.49% and 0.39% at 1.25 times; `scripts/ir_map.py` reads VDD 0.50% and VSS 0.61% (0.62% and 0.76% at 1.25 times) at 74.6 mW | sign-off ir; `scripts/ir_map.py` | met |
+| Static IR drop | 1.6% at full load (2% per rail at 1.25 times full load) | VDD 4.67 mV (0.389%), VSS 3.70 mV (0.308%) at full load (119.6 mW), so 0.49% and 0.39% at 1.25 times; `scripts/ir_map.py` reads VDD 0.50% and VSS 0.61% (0.62% and 0.76% at 1.25 times) at 74.6 mW, but its session reads 3.29% on VDD with the load given per instance (Open items) | sign-off ir; `scripts/ir_map.py` | met at sign-off |
 | DRC with density, LVS | clean | DRC clean (3 of 3 items), LVS clean (26 of 26 items) | sign-off drc, lvs | met |
 | Routing, antennas, equivalence, RTL check | clean, proved | every item passed | sign-off routing, antenna, equiv, rtl | met |
 | Idle and partial standard-cell power | at most 15% and 55% of full load | idle 4.7%, partial 53.3% of 59.15 mW with the shared 2,048-sample sweep (58.6% with 1,024-sample sweeps in run `make_signoff2`) | `scripts/power_workloads.py` | met |
@@ -57,7 +62,7 @@ the row says otherwise.
 | Memory BIST on the final netlist | all seven macros pass; a planted fault is reported | BIST_RESULT 0x100 clean, exactly bit 5 with a stuck bit in `bank_ram2` | `scripts/bist_netlist.py` | met |
 | No control output unknown after reset | four-state simulation | every control output 0 or 1 from cycle 3 | `scripts/four_state.py` | met |
 | `irq` two-cycle path | proved | proved by k-induction (run `irq_proof`) | `make irq-proof` | met |
-| Hand-off views | written and read back | 12 views (307 MB) written by `make handoff` and read back by `make check-views` (PASS) in the clone of run `make_converge`: GDS, LEF, netlist, Liberty and SPEF at slow, typical and fast, three SDC | `make handoff`, `make check-views` | met |
+| Hand-off views | written and read back | 12 views (307 MB) written by `make handoff` from run `make_converge`'s database and read back by `make check-views` (PASS), run `handoff_outclk` (commit f300839): GDS, LEF, netlist, Liberty and SPEF at slow, typical and fast, three SDC; `out_clk` arcs of the inverted edges only | `make handoff`, `make check-views` | met |
 | Planned size | first synthesis at TAPS = 3, about 47,400 logic cells (first estimate about 32,000) | 47,375 logic cells after synthesis (doc/plan.rst, Sizing) | synthesis | met |
 
 The IR map at full load is `runs/ir_map.png`, the pad map `runs/pad_map.png`
@@ -81,26 +86,39 @@ stand:
   a floorplan that opens a channel east of the banks was not tried
   (runs/flow_convergence.rst, runs/make_converge.rst).
 - The margins of the last slow round (SRAM outputs over 56 of 64 fF, nets
-  over 270 of 300 fF, pins over 2.25 of 2.507 ns, chain heads over 0.45 of
-  0.5 ns) were set from the misses of trial runs, not derived. The bus hold
-  at the slow corner rests on delay cells placed by the rounds.
+  over 270 of 300 fF, pins over 2.25 of 2.507 ns, SRAM inputs over 0.45 of
+  0.5 ns) were set from the misses of trial runs. Run `eco_margins`
+  measured them: the rounds' extraction equals sign-off's byte for byte,
+  and the rounds after `slow_fix` move slew by 1% and load by 7% at most,
+  but the round's own session reads the nets it changes up to 1.26 times
+  low on slew and 1.48 times low on load near the limits (a buffer read at
+  194 fF drove 287 fF at sign-off). The margins held on release 1.1 because
+  the largest errors fell on pins with room, not because they bound the
+  error; a second extraction inside the round would fix it at the cause
+  and was not built (runs/eco_margins.rst). The bus hold at the slow corner
+  rests on delay cells placed by the rounds.
 - The layer values of the repair after global route are a fit to the
-  extraction of one routed database; their resistances were not compared
-  with the kit's documents.
+  extraction of one routed database. Their resistance (0.431 to 0.442
+  ohm/um) lies within 2% of the kit's 0.088 ohm per square at the least
+  width of 0.2 um (runs/flow_convergence.rst).
 - Per-unit gate windows were built and tested on a branch kept in the
   history (merges d57e7e3 and aa72ab7). At the clock tree they read partial
-  load at 52.3% against 53.3% for the frozen gating, but they leave the
-  control mutants at 13 of 20 against 14, because a window that is too
-  wide changes no pin, so the release keeps the frozen gating
+  load at 52.3% against 53.3% for the frozen gating, but only because full
+  load rises by 1.7 mW in their clock tree: partial-load power itself rises
+  from 31.277 to 31.552 mW. They also leave the control mutants at 13 of 20
+  against 14, because a window that is too wide changes no pin. The release
+  keeps the frozen gating, whose partial load is within the limit
   (runs/gating_synth.rst).
 - Mutants pass exactly at the bars; the ten survivors are judged one by one
   in runs/mutants.rst.
-- `scripts/ir_map.py` and sign-off read VSS differently. Per milliwatt of
-  the load that each solves, they agree on VDD, and the script reads 1.7
-  times the sign-off's drop on VSS; the feed was ruled out, the rest was not
-  traced (runs/ir_trace.rst).
-- The `out_clk` arcs of the Liberty models carry edges that do not follow
-  from the inverted clock (doc/integration.rst, Timing models).
+- `scripts/ir_map.py` and sign-off read the drop differently (VSS 0.61%
+  against 0.308%). Run `ir_load` found the two loads spread alike, but the
+  script's own grid session reads VDD 3.29% and VSS 2.16% at full load when
+  each instance's power is given directly, as the sign-off command gives
+  it, against 0.50% and 0.61% when the solver takes it from the activity.
+  Which reading the solver gets right was not found, so the project's drop
+  figures rest on the sign-off command's IR check alone, and the map is a
+  picture of where the drop lies (runs/ir_trace.rst).
 
 ## Layout of the repository
 
