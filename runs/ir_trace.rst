@@ -72,7 +72,24 @@ instance's power directly, as the sign-off command's grid session does.
 
 So the same grid and the same powers read over five times the drop when the
 powers are given per instance rather than taken from the activity, in the
-same session, and the SRAMs are not why. The two ways of giving the load
+same session, and the SRAMs are not why. Node by node, the per-instance
+drop is 2.8 to 5.1 times the activity drop (1st to 99th percentile, median
+3.7 on both nets), which looks like more current in all, not current moved
+elsewhere, although both sessions print a total power of 74.6 mW.
+
+A hand estimate of the grid (flow/pdn.tcl) gives the order of the drop. At
+full load the core draws 62 mA at 1.2 V over 1,504 x 2,105 um, or
+1.96e-8 A per square micron. The TopMetal1 and TopMetal2 straps of each net,
+6 um wide every 75.6 um (0.021 and 0.0145 ohm per square), make a mesh of
+about 0.2 ohm per square, held at the core ring on all four sides; across
+the short side of the core that drops J R a^2 / 8 = 1.96e-8 x 0.2 x 1,504^2
+/ 8, about 1.1 mV. A Metal1 rail (0.44 um, 0.307 ohm/um) between Metal5
+straps 75.6 um apart adds about 0.02 mV, and the via stack at each strap
+(20 ohm a cut, 5.6 uA) a few tenths of a millivolt. With the pads and the
+ring, a drop of a few millivolts is what the grid gives, as the sign-off
+command (4.67 mV) and the activity reading (5.97 mV) say; 39.5 mV would need
+about ten times the resistance. The estimate is rough (a uniform load, the
+mesh as a sheet) and is no check of the drop. The two ways of giving the load
 therefore do not give comparable figures, and a comparison per milliwatt
 between the script and sign-off, as above, does not hold. Which of the two
 ways the solver models correctly was not found: the solver's source was not
@@ -92,6 +109,7 @@ pins into wires changes the VSS grid near the pads. The sign-off command
 (0.389% and 0.308%) and the IR map (0.50% and 0.61%) both read well under
 the limit of 2% per rail at 1.25 times full load, but the script's session
 with the load given per instance reads 3.29% on VDD at full load, over the
-limit. Until the solver's two ways of taking the load are understood, the
-drop figures of this project rest on the sign-off command's check alone,
-and the IR map is a picture of where the drop lies, as it says.
+limit. The hand estimate above sides with the lower figures, but until the
+solver's two ways of taking the load are understood, the drop figures of
+this project rest on the sign-off command's check, and the IR map is a
+picture of where the drop lies, as it says.

@@ -116,9 +116,12 @@ stand:
   script's own grid session reads VDD 3.29% and VSS 2.16% at full load when
   each instance's power is given directly, as the sign-off command gives
   it, against 0.50% and 0.61% when the solver takes it from the activity.
-  Which reading the solver gets right was not found, so the project's drop
-  figures rest on the sign-off command's IR check alone, and the map is a
-  picture of where the drop lies (runs/ir_trace.rst).
+  The per-instance drop is about four times the other at every node. A
+  hand estimate of the grid gives a few millivolts, which sides with
+  sign-off's 4.67 mV and the map's 5.97 mV, but why the solver's two ways
+  of taking the load differ was not found, so the project's drop figures
+  rest on the sign-off command's IR check, and the map is a picture of
+  where the drop lies (runs/ir_trace.rst).
 
 ## Layout of the repository
 
