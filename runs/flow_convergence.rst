@@ -256,6 +256,53 @@ sign-off timing runs used a copy of ``run.sh``'s round loop and the same
 commands. The comparison runs ``base4`` and ``c7_gap`` read the databases of
 run ``make_release2``, which equal those of run ``make_release3``.
 
+Trial ch60: a wire channel east of the banks
+--------------------------------------------
+
+The detours have one cause: the corrector banks reach the core's east edge,
+and only Metal5, which runs east to west, crosses them, so every net
+between logic north and south of the bank block goes round its west end.
+Run ``ch60`` (``flow/trials/channel/run.sh``, 8 threads, on run
+``make_converge``'s synthesis) moved the bank block 60 um west of the
+east edge (60.5 um after snapping to the site grid) and put a soft
+blockage over the channel, with every other setting of the flow as it is,
+and ran floorplan, placement, clock tree, global route with its repair,
+detailed route, fill and the final report. ``flow/trials/channel/measure.sh``
+then measured its routed database as run ``c7a`` was measured; on run
+``make_converge``'s routed database, which equals ``c7a``'s, the same
+script repeated every ``c7a`` figure.
+
+.. table:: Routed flow database, slow corner, functional mode, before any ECO round
+
+   =============================================  ==================  ==============
+   Figure                                         ``make_converge``   ``ch60``
+   =============================================  ==================  ==============
+   setup worst, extracted                         -0.383 ns           -0.025 ns
+   setup total negative slack                     -0.59 ns            -0.02 ns
+   failing setup endpoints                        4                   1
+   hold worst, failing endpoints                  -0.020 ns, 2        +0.068 ns, 0
+   pins over their slew limit (pads left out)     43                  18
+   pins over their capacitance limit              24                  16
+   signal nets routed over 300 um                 1,351               1,183
+   nets over 500 um longer than half-perimeter    184                 128
+   nets over 1,000 um longer than half-perimeter  32                  6
+   wire, detailed route                           2.60 m              2.43 m
+   detailed route (8 threads)                     20.9 min            17.0 min
+   =============================================  ==================  ==============
+
+At global route the channel read worse, not better: the repair after it
+started from -3.143 ns and 204 endpoints under its margin (-1.399 ns and 17
+in run ``make_converge``) and ended at +0.005 ns where the other ended at
++0.252 ns, with fewer slew and capacitance repairs (19 and 11 against 60
+and 62) and 82 buffers against 168. Extracted after detailed routing, the
+database is the better one in every row of the table. The placement
+estimate of the routed ``ch60`` database reads -0.454 ns, worse than the
+extraction, where ``make_converge``'s read -0.013 ns against -0.383: with
+the detours gone, the estimates are pessimistic rather than optimistic.
+
+Run ``make_chan`` runs ``make signoff`` from a clean checkout of the
+channel's commit (branch ``east-channel``).
+
 What is open
 ------------
 
