@@ -57,3 +57,9 @@ power_cts_frozen,full RTL TAPS 3 (make_release3's clock tree database),workload 
 power_cts_windows,unit windows (0c1d44c; make cts on 4 threads),workload power on placement estimates: idle 4.4% and partial 52.3% of 60.368 mW,not run,not run,not run,not run,not run,3166275,not measured,gating_synth.rst
 ir_trace,make_release3's final database,IR grid with the script's feed (VDD 0.46% VSS 0.61%) and with the sign-off command's feed at the TopMetal2 pins (VDD 0.64% VSS 0.73%) at 74.5 mW; sign-off's IR load 64.29 mW: VDD agrees per mW and VSS differs 1.7 times,not run,not run,not run,not run,not run,3166275,not measured,ir_trace.rst
 make_converge,full RTL TAPS 3 (commit 2cd1899),make signoff from a clean checkout on 8 threads: repair after global route on fitted layer values and nine ECO rounds; SIGNOFF PASS 28 passed; every own script passed,+0.249 (signoff),0,+0.053 (signoff),0.10,0 (router),3166275,924125 (signoff cell area),make_converge.rst
+mutants_16d,full RTL TAPS 3 (commit 6321280),lock design bench coverage mutants with signoff 1.6d: 26 of 30 and 14 of 20 with the same ten survivors,not run,not run,not run,not run,not run,3166275,not measured,mutants.rst
+handoff_outclk,make_converge's database (commit f300839 hand-off script),make handoff and make check-views: 12 views read back (PASS); out_clk arcs cut to the edges of the inverted forwarding; other views equal make_converge's but for SPEF dates,not run,not run,not run,not run,not run,3166275,not measured,handoff_views.rst
+cts_diff,the clock tree databases of make_release3 and make_converge,text dumps compared: only the stored Metal2 to Metal5 resistance and capacitance differ,not run,not run,not run,not run,not run,3166275,not measured,make_converge.rst
+eco_margins,make_converge's fast_nets slow_fix and final databases,limits near the slew and load limits in the round's session against sign-off: up to 1.26 (slew) and 1.48 (load) low; the rounds' SPEF equals sign-off's,not run,not run,not run,not run,not run,3166275,not measured,eco_margins.rst
+ir_load,make_converge's final database,IR grid with each instance's power given directly: VDD 3.29% and VSS 2.16% against 0.50% and 0.61% with the activity; loads spread alike,not run,not run,not run,not run,not run,3166275,not measured,ir_trace.rst
+ch60,full RTL TAPS 3 with the bank block 60 um west of the east edge (make_converge's synthesis; 8 threads),routed flow database before ECO: nets over 1000 um longer than half-perimeter 6 (32),-0.025 (extracted slow),-0.02,+0.068 (slow),not measured,0 (router),3166275,not measured,flow_convergence.rst
