@@ -60,6 +60,6 @@ make_converge,full RTL TAPS 3 (commit 2cd1899),make signoff from a clean checkou
 mutants_16d,full RTL TAPS 3 (commit 6321280),lock design bench coverage mutants with signoff 1.6d: 26 of 30 and 14 of 20 with the same ten survivors,not run,not run,not run,not run,not run,3166275,not measured,mutants.rst
 handoff_outclk,make_converge's database (commit f300839 hand-off script),make handoff and make check-views: 12 views read back (PASS); out_clk arcs cut to the edges of the inverted forwarding; other views equal make_converge's but for SPEF dates,not run,not run,not run,not run,not run,3166275,not measured,handoff_views.rst
 cts_diff,the clock tree databases of make_release3 and make_converge,text dumps compared: only the stored Metal2 to Metal5 resistance and capacitance differ,not run,not run,not run,not run,not run,3166275,not measured,make_converge.rst
-eco_margins,make_converge's fast_nets slow_fix and final databases,limits near the slew and load limits in the round's session against sign-off: up to 1.26 (slew) and 1.48 (load) low; the rounds' SPEF equals sign-off's,not run,not run,not run,not run,not run,3166275,not measured,eco_margins.rst
+eco_margins,make_converge's fast_nets slow_fix and final databases,pins near the slew and load limits in the round's session against sign-off: up to 1.26 (slew) and 1.48 (load) low; the rounds' SPEF equals sign-off's,not run,not run,not run,not run,not run,3166275,not measured,eco_margins.rst
 ir_load,make_converge's final database,IR grid with each instance's power given directly: VDD 3.29% and VSS 2.16% against 0.50% and 0.61% with the activity; loads spread alike,not run,not run,not run,not run,not run,3166275,not measured,ir_trace.rst
 ch60,full RTL TAPS 3 with the bank block 60 um west of the east edge (make_converge's synthesis; 8 threads),routed flow database before ECO: nets over 1000 um longer than half-perimeter 6 (32),-0.025 (extracted slow),-0.02,+0.068 (slow),not measured,0 (router),3166275,not measured,flow_convergence.rst
