@@ -303,6 +303,40 @@ the detours gone, the estimates are pessimistic rather than optimistic.
 Run ``make_chan`` runs ``make signoff`` from a clean checkout of the
 channel's commit (branch ``east-channel``).
 
+Trial hm10: hold repaired to the rounds' margin at the clock tree
+-----------------------------------------------------------------
+
+The rounds repair hold to 0.1 ns (``ECO_HOLD_MARGIN``), the clock tree step
+to 0.03 ns (``HOLD_SLACK_MARGIN``), and the first fast round of run
+``make_converge`` found 330 endpoints under 0.1 ns (worst -0.108 ns) and
+changed 815 cells. Run ``hm10`` (``flow/trials/hold_margin/run.sh``, 6
+threads) took run ``make_converge``'s placed database through the clock
+tree step with ``HOLD_SLACK_MARGIN = 0.1``, global and detailed route and
+the rounds. It was stopped during the reroute of the third round,
+``fast_func``, to free its threads for run ``make_chan``.
+
+.. table:: Hold margin 0.03 (run ``make_converge``) against 0.1 (run ``hm10``)
+
+   ============================================  ==================  ==================
+   Figure                                        0.03                0.1
+   ============================================  ==================  ==================
+   hold buffers after the clock tree step        932                 1,228
+   setup after the repair at global route        +0.252 ns           +0.229 ns
+   ``slow_func``: hold endpoints under 0.1 ns    1,440               342
+   ``slow_func``: cells changed                  581                 455
+   ``slow_shift``: cells changed                 240                 300
+   ``fast_func``: worst hold at the start        -0.108 ns           -0.08 ns
+   ``fast_func``: hold endpoints under 0.1 ns    330                 349
+   ``fast_func``: cells changed                  815                 669
+   ============================================  ==================  ==================
+
+The margin at the clock tree takes most of the slow corner's hold work out
+of the rounds, but not the fast corner's: the first fast round still finds
+about 350 endpoints under its margin. The clock tree step repairs hold on
+placement estimates with both corners loaded, and the fast-corner misses
+of the routed database come from routing and from the slow rounds' own
+changes, which it cannot see. The setting was therefore not adopted.
+
 What is open
 ------------
 
