@@ -303,6 +303,26 @@ the detours gone, the estimates are pessimistic rather than optimistic.
 Run ``make_chan`` runs ``make signoff`` from a clean checkout of the
 channel's commit (branch ``east-channel``).
 
+The floorplan check fails on the channel's placement. ``make ci`` on a
+clean clone of that commit (6 threads) ended ``ci: 6 of 7 steps passed, 1
+failed``, and ``scripts/check_floorplan.py`` on run ``ch60``'s placed
+database (8 threads) gives the same miss:
+
+::
+
+   check_floorplan: MISS root gates within 60 um of the core centre, enable registers within 50 um (u_core.u_clk_rst.u_gate_framer.u_gate.u_cell)
+
+``flow/root_gates.tcl`` puts the fifteen root gates on a grid at the core
+centre, 40 um apart, as PLACED cells, and the detailed placer then moved the
+framer's gate 25.4 um east, to 65.5 um from the centre (run
+``make_converge``: 40.1 um). Run ``chf`` (``FIRM=1 STEPS="do-floorplan
+do-place" THREADS=6 flow/trials/channel/run.sh``) snaps each gate to the
+site and row grid and holds it FIRM; its placed database passes every item
+of the floorplan check (placed utilization 53.9%). The clock tree, routing
+and rounds were not run on it. So the channel needs that change in
+``flow/root_gates.tcl`` as well before it can be adopted, and a clean
+``make signoff`` of both.
+
 Trial hm10: hold repaired to the rounds' margin at the clock tree
 -----------------------------------------------------------------
 

@@ -64,3 +64,5 @@ eco_margins,make_converge's fast_nets slow_fix and final databases,pins near the
 ir_load,make_converge's final database,IR grid with each instance's power given directly: VDD 3.29% and VSS 2.16% against 0.50% and 0.61% with the activity; loads spread alike,not run,not run,not run,not run,not run,3166275,not measured,ir_trace.rst
 ch60,full RTL TAPS 3 with the bank block 60 um west of the east edge (make_converge's synthesis; 8 threads),routed flow database before ECO: nets over 1000 um longer than half-perimeter 6 (32),-0.025 (extracted slow),-0.02,+0.068 (slow),not measured,0 (router),3166275,not measured,flow_convergence.rst
 hm10,full RTL TAPS 3 with HOLD_SLACK_MARGIN 0.1 (make_converge's placement; 6 threads),three ECO rounds (stopped in fast_func's reroute): slow_func hold endpoints 342 (1440); fast_func 349 (330) and 669 cells changed (815),+0.229 (global route estimate),not measured,-0.08 (fast; fast_func start),not measured,not routed at stop,3166275,not measured,flow_convergence.rst
+ci9,channel commit 1c6734e (clean clone; make ci),ci: 6 of 7 steps passed; floorplan check MISS (framer root gate 65.5 um from the core centre),not timed,not timed,not timed,not measured,not routed,3166275,not measured,flow_convergence.rst
+chf,channel with root gates snapped and held FIRM (make_converge's synthesis; 6 threads),placement: floorplan check PASS (53.9% placed utilization),not timed,not timed,not timed,not measured,not routed,3166275,not measured,flow_convergence.rst

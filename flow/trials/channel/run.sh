@@ -2,17 +2,17 @@
 # Floorplan trial: a routing channel east of the corrector banks
 # (run ch60, runs/flow_convergence.rst)
 #
-# usage: flow/trials/channel/run.sh FLOW_WORK TRIAL_WORK [CHANNEL_UM]
+# usage: [FIRM=1] [STEPS=...] flow/trials/channel/run.sh FLOW_WORK TRIAL_WORK [CHANNEL_UM]
 # FLOW_WORK is the build/flow folder of a make signoff run; its synthesis
 # results are copied to TRIAL_WORK. A copy of flow/ in TRIAL_WORK/flow gets
 # a floorplan.py whose bank pairs stand CHANNEL_UM (60) west of the core's
 # east edge, with a soft blockage over the channel, and the stock flow runs
 # floorplan, placement, clock tree, global route, detailed route, fill and
-# the final report with that copy as FLOW_DIR, on 8 threads like make
+# the final report with that copy as FLOW_DIR, on 8 threads (THREADS) like make
 # signoff. The repository's own flow files are not changed. Run from the
 # repository root.
 set -eu
-SRC=$1; W=$2; CH=${3:-60}; P=$(pwd); THREADS=8
+SRC=$1; W=$2; CH=${3:-60}; P=$(pwd); THREADS=${THREADS:-8}
 SUB=results/ihp-sg13g2/ofdr_chip/base
 mkdir -p $W/$SUB $W/logs/ihp-sg13g2/ofdr_chip/base $W/reports/ihp-sg13g2/ofdr_chip/base $W/objects/ihp-sg13g2/ofdr_chip
 cp -a $SRC/$SUB/{1_synth.odb,1_synth.sdc,1_2_yosys.v,1_2_yosys.sdc,clock_period.txt} $W/$SUB/
@@ -41,9 +41,29 @@ assert src.count(old) == 1, "floorplan.py: channel comment not found"
 src = src.replace(old, new)
 open(path, "w").write(src)
 PY
+# With FIRM=1, the root gates are also snapped to the site and row grid and
+# held FIRM, so that legalisation leaves them at the core centre (run chf;
+# run ch60 left the framer's gate 65.5 um from it, over the floorplan
+# check's 60 um). With STEPS, only the listed flow steps run.
+if [ "${FIRM:-0}" = 1 ]; then
+python3 - "$W/flow/root_gates.tcl" <<'PY'
+import sys
+path = sys.argv[1]
+src = open(path).read()
+old = """  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED"""
+new = """  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM"""
+assert src.count(old) == 1, "root_gates.tcl: gate placement lines not found"
+open(path, "w").write(src.replace(old, new))
+PY
+fi
 ORFS="make --no-print-directory -C $FLOW_HOME DESIGN_CONFIG=$W/flow/config.mk FLOW_DIR=$W/flow WORK_HOME=$W PROJECT_ROOT=$P NUM_CORES=$THREADS
   VERILOG_FILES=$(sed "s|^|$P/|" rtl/files.f | tr '\n' ' ')"
-for step in do-floorplan do-place do-cts do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report; do
+for step in ${STEPS:-do-floorplan do-place do-cts do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report}; do
   echo "$step $(date -u +%T)"
   $ORFS $step > $W/trial_$step.log 2>&1
 done
