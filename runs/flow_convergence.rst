@@ -318,10 +318,20 @@ framer's gate 25.4 um east, to 65.5 um from the centre (run
 ``make_converge``: 40.1 um). Run ``chf`` (``FIRM=1 STEPS="do-floorplan
 do-place" THREADS=6 flow/trials/channel/run.sh``) snaps each gate to the
 site and row grid and holds it FIRM; its placed database passes every item
-of the floorplan check (placed utilization 53.9%). The clock tree, routing
-and rounds were not run on it. So the channel needs that change in
-``flow/root_gates.tcl`` as well before it can be adopted, and a clean
-``make signoff`` of both.
+of the floorplan check (placed utilization 53.9%). The same script then took it
+through the clock tree, global and detailed route and the final report
+(``STEPS`` from ``do-cts``, 6 threads); the rounds were not run on it.
+``measure.sh`` on its routed database read setup -0.258 ns (1 endpoint),
+hold -0.368 ns at the slow corner with 34 failing endpoints, all on scan
+data pins in ``u_lsq_estimator`` (``step_age[1][3]`` from
+``u_hist_ram.b_compare``), 11 pins over their slew limit and 16 over their
+capacitance limit, and 3 nets over 1,000 um longer than their
+half-perimeter. The hold misses are of the kind the first slow round
+repairs (1,440 endpoints under its margin in run ``make_converge``), but
+they differ from run ``ch60`` (+0.068 ns), whose placement ran on 8
+threads; which of the two changes moved them was not looked into. So the
+channel needs the change in ``flow/root_gates.tcl`` as well before it can
+be adopted, and a clean ``make signoff`` of both.
 
 Trial hm10: hold repaired to the rounds' margin at the clock tree
 -----------------------------------------------------------------
