@@ -300,8 +300,8 @@ estimate of the routed ``ch60`` database reads -0.454 ns, worse than the
 extraction, where ``make_converge``'s read -0.013 ns against -0.383: with
 the detours gone, the estimates are pessimistic rather than optimistic.
 
-Run ``make_chan`` runs ``make signoff`` from a clean checkout of the
-channel's commit (branch ``east-channel``).
+Run ``make_chan`` ran ``make signoff`` from a clean checkout of the
+channel's commit (branch ``east-channel``); see runs/make_chan.rst.
 
 The floorplan check fails on the channel's placement. ``make ci`` on a
 clean clone of that commit (6 threads) ended ``ci: 6 of 7 steps passed, 1
@@ -376,10 +376,12 @@ What is open
   (runs/make_converge.rst).
 - The ECO still needs nine rounds: the hold rounds, the port clocks and the
   SRAM inputs are classes that the flow before routing does not repair.
-- The detours themselves remain: the corrector banks reach the core's east
-  edge, and the placer spreads ``u_sweep_corrector`` and ``u_lsq_estimator``
-  north and south of them. A floorplan with a vertical channel east of the
-  banks, or with those units held to one side, was not tried.
+- The detours themselves remain in release 1.1. A channel east of the
+  banks removes most of them (trial ``ch60``), and its clean run
+  ``make_chan`` (runs/make_chan.rst) failed only on a clock buffer's fanout
+  and on the floorplan check's root gate distance; holding the root gates
+  FIRM (trial ``chf``) and splitting clock buffers over eight loads after
+  the tree remain to be run through a clean ``make signoff``.
 - The placement estimates still read the detoured nets at their
   half-perimeter; the stages before global route repair on them as before.
 - The comparison of ``c7a`` with ``make_release2`` mixes 6 and 8 threads

@@ -76,15 +76,23 @@ Nothing is open at sign-off; `signoff/pending` is empty. These weaknesses
 stand:
 
 - The ECO still runs nine rounds (2 h 20 min on 8 threads in run
-  `make_converge`). The flow now repairs after global route on layer values
-  fitted to the extraction, since nets between logic north and south of a
-  corrector bank pair detour round it (228 nets over 500 um longer than
-  their half-perimeter), which placement estimates cannot see. That took
-  setup at the first round's start from -5.24 to -0.38 ns and left no chain
-  of repair buffers to thin, but the hold rounds, the port clocks and the
-  SRAM inputs still need their rounds, and the detours themselves remain:
-  a floorplan that opens a channel east of the banks was not tried
-  (runs/flow_convergence.rst, runs/make_converge.rst).
+  `make_converge`). The flow repairs after global route on layer values
+  fitted to the extraction, since nets between logic north and south of the
+  corrector banks detour round them, which placement estimates cannot see;
+  that took setup at the first round's start from -5.24 to -0.38 ns. The
+  detours' cause is now tested: a 60 um wire channel between the bank block
+  and the core's east edge (trial `ch60`) cut the nets over 1,000 um longer
+  than their half-perimeter from 32 to 6 and the routed flow database's
+  setup miss from -0.383 to -0.025 ns. Its clean `make signoff` (run
+  `make_chan`, runs/make_chan.rst) passed every timing, clock, DRC, LVS and
+  IR item with setup +0.266 ns and 2.45 m of wire, but failed one clock
+  buffer's fanout (16 against 8) and the project's floorplan check (a root
+  gate 65.5 um from the core centre), so it is not adopted; holding the
+  root gates FIRM passes the floorplan check (trial `chf`). Even with the
+  channel, the hold rounds, the port clocks and the SRAM inputs keep their
+  rounds, and repairing hold to the rounds' margin at the clock tree (trial
+  `hm10`) took the slow corner's hold work out of the rounds but not the
+  fast corner's (runs/flow_convergence.rst).
 - The margins of the last slow round (SRAM outputs over 56 of 64 fF, nets
   over 270 of 300 fF, pins over 2.25 of 2.507 ns, SRAM inputs over 0.45 of
   0.5 ns) were set from the misses of trial runs. Run `eco_margins`
