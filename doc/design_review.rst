@@ -98,7 +98,9 @@ two of the new survivors only widen a window, which no pin can see. With the
 shared sweep of row 16 the frozen gating reads 53.2% (run ``power_frozen``),
 within the limit, so the release keeps the frozen gating. Applied again on
 the current flow, the windows read 52.3% against 53.3% for the frozen gating
-on clock tree databases, and the control mutants stayed at 13 of 20
+on clock tree databases, but partial-load power itself rose from 31.277 to
+31.552 mW, the ratio falling only because their clock tree raised full load
+by 1.7 mW; and the control mutants stayed at 13 of 20
 (runs/gating_synth.rst). The covers below name the branch's tests for rows
 13, 14, 15 and 17.
 
