@@ -10,6 +10,10 @@ runs/flow_convergence.rst). It is not adopted: sign-off failed on one clock
 buffer's fanout and the project's floorplan check failed on one root gate.
 Release 1.1 (run ``make_converge``) stays the signed-off design.
 
+``runs/make_chan_routed.png`` shows its final database (written by
+``scripts/layout_picture.py``): the bank block stands clear of the core's
+east edge, and the channel carries vertical wires.
+
 Databases
 ---------
 
