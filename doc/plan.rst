@@ -303,6 +303,13 @@ them and are never turned by 90 degrees. Channels between macros are at least
    ``align_ram``       west, 260 um above the south edge             up
    ==================  ============================================  ===========
 
+The bank block stands 60 um west of the core's east edge, and a soft
+blockage keeps cells out of that channel. Only Metal5, which runs east to
+west, crosses a bank, so nets between logic north and south of the block
+need a vertical way round it: with the banks on the edge they all went
+round its west end, and 32 routed nets ran over 1,000 um longer than their
+half-perimeter; with the channel, 6 did (run ch60, runs/flow_convergence.rst).
+
 The core grid has Metal1 rails, Metal5 straps, TopMetal1 and TopMetal2 straps
 of 6 um at a 75.6 um pitch, and a 10 um ring on TopMetal1 and TopMetal2 joined
 to the ten core supply pads. Over each SRAM, Metal5 straps cross the macro's

@@ -21,6 +21,12 @@ ALIGN_LIFT = 260.0
 # Room east of hist_ram for the SPI slave under its pads
 HIST_EAST_ROOM = 100.0
 
+# Wire channel between the bank block and the core's east edge. With the
+# banks on the edge, nets between logic north and south of the block
+# detoured round its west end (32 nets over 1,000 um longer than their
+# half-perimeter in run make_converge); with this channel, 6 (run ch60).
+EAST_CHANNEL = 60.0
+
 # Spare core height between the macros of the east column, in the order
 # estimator band (under hist_ram), corrector channel (between the bank rows)
 # and interpolator band (above obuf_ram)
@@ -72,7 +78,7 @@ def main(odb_path, tcl_path):
           f"estimator {estimator_band:.1f}, corrector {corrector_channel:.1f}, interpolators {interp_band:.1f}")
 
     # Positions in core coordinates; R0 has the pins at the bottom, MX at the top
-    east_x = math.floor((width - bank_w) / site_width) * site_width
+    east_x = math.floor((width - bank_w - EAST_CHANNEL) / site_width) * site_width
     west_x = east_x - CHANNEL - bank_w
     upper_y = height - hist_h - estimator_band - bank_h
     lower_y = upper_y - corrector_channel - bank_h
@@ -116,6 +122,14 @@ def main(odb_path, tcl_path):
             keep = " ".join(str(round(value * dbu)) for value in keep)
             out.write(f"odb::dbBlockage_create [ord::get_db_block] {keep}\n")
             print(f"floorplan: {role:10s} {name:40s} {orient:3s} at ({lx:8.2f}, {ly:8.2f})")
+
+        # Keep cells out of the channel east of the bank block
+        east = max(boxes[r][2] for r in ("bank_ram1", "bank_ram3"))
+        low = min(boxes[r][1] for r in ("bank_ram1", "bank_ram3"))
+        high = max(boxes[r][3] for r in ("bank_ram1", "bank_ram3"))
+        box = " ".join(str(round(value * dbu)) for value in (east, low, x0 + width, high))
+        out.write(f"[odb::dbBlockage_create [ord::get_db_block] {box}] setSoft\n")
+        print(f"floorplan: soft blockage over the {x0 + width - east:.1f} um channel east of the banks")
 
         # Keep cells out of the narrow channels between facing macros
         for i, first in enumerate(roles):
