@@ -71,6 +71,9 @@ foreach net [dict keys $clock_nets] {
 }
 puts "cts: $split buffers on long clock leaves"
 
+# Cap clock drivers at 8 loads
+source $::env(FLOW_DIR)/clock_fanout.tcl
+
 # Read the constraints again with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/flow.sdc

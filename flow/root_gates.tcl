@@ -2,7 +2,11 @@
 
 # The trunk ends at the core centre, so the root gates and their enable
 # registers are moved there in pairs after global placement, ahead of scan
-# stitching. Detailed placement legalizes them.
+# stitching. Each gate is snapped to the site and row grid and held FIRM,
+# so that legalisation cannot move it: with the channel east of the banks,
+# legalisation moved the framer's gate 65.5 um from the centre, over the
+# floorplan check's 60 um (run make_chan); held FIRM, every gate stays
+# (run chf). Detailed placement legalizes the enable registers.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -44,6 +48,7 @@ foreach macro [$block getInsts] {
 
 # Three columns of five pairs, each register west of its gate
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set index 0
 foreach pair [lsort -index 0 $pairs] {
   lassign $pair name gate register
@@ -51,8 +56,10 @@ foreach pair [lsort -index 0 $pairs] {
   set row [expr {$index / 3 - 2}]
   set x [expr {$centre_x + $column * 40 * $dbu}]
   set y [expr {$centre_y + $row * 2 * $row_height}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
   $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  $gate setPlacementStatus FIRM
   $register setLocation [expr {$x - 16 * $dbu}] $y
   $register setPlacementStatus PLACED
   incr index
