@@ -6,7 +6,8 @@
 # so that legalisation cannot move it: with the channel east of the banks,
 # legalisation moved the framer's gate 65.5 um from the centre, over the
 # floorplan check's 60 um (run make_chan); held FIRM, every gate stays
-# (run chf). Detailed placement legalizes the enable registers.
+# (run chf). Detailed placement legalizes the enable registers, and
+# flow/release_cells.tcl frees the gates again for the clock tree.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
