@@ -9,7 +9,7 @@ CONFIG := signoff/ofdr_chip.toml
 .PHONY: help cases unit bench mutants irq-proof four-state gating-share picture signoff-early check-floorplan ci signoff finish-gds clock-tree-report
 
 help:
-	@echo "targets: cases unit bench mutants irq-proof synth floorplan place cts clock-tree-report signoff-early check-floorplan ci signoff handoff check-views"
+	@echo "targets: cases unit bench mutants irq-proof synth floorplan place cts clock-tree-report signoff-early check-floorplan ci signoff handoff check-views compare-models"
 
 # Regenerate the bench's vectors from the model
 cases:

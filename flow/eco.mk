@@ -115,7 +115,7 @@ define handoff_corner
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/handoff.tcl
 endef
 
-.PHONY: handoff check-views
+.PHONY: handoff check-views compare-models
 handoff:
 	@test -s $(HANDOFF_ODB) || { echo "handoff: no database $(HANDOFF_ODB)"; exit 1; }
 	@test -s $(HANDOFF_GDS) || { echo "handoff: no sealed and filled GDS $(HANDOFF_GDS)"; exit 1; }
@@ -132,3 +132,7 @@ handoff:
 # Read every hand-off view back with the tool that uses it
 check-views:
 	$(PYTHON_EXE) scripts/check_views.py $(HANDOFF_DIR)
+
+# Time the Liberty models against the flat netlist and SPEF, port by port
+compare-models:
+	$(PYTHON_EXE) scripts/compare_models.py $(HANDOFF_DIR)
