@@ -67,3 +67,4 @@ hm10,full RTL TAPS 3 with HOLD_SLACK_MARGIN 0.1 (make_converge's placement; 6 th
 ci9,channel commit 1c6734e (clean clone; make ci),ci: 6 of 7 steps passed; floorplan check MISS (framer root gate 65.5 um from the core centre),not timed,not timed,not timed,not measured,not routed,3166275,not measured,flow_convergence.rst
 chf,channel with root gates snapped and held FIRM (make_converge's synthesis; 6 threads),routed flow database before ECO: floorplan check PASS; nets over 1000 um longer than half-perimeter 3,-0.258 (extracted slow),-0.26,-0.368 (slow; 34 scan data pins),not measured,0 (router),3166275,not measured,flow_convergence.rst
 make_chan,full RTL TAPS 3 with the 60 um channel east of the banks (commit 1c6734e),make signoff from a clean checkout on 8 threads: SIGNOFF FAIL 27 passed; electrical failed (clkbuf_0__091516_ fanout 16 against 8); floorplan check failed (root gate 65.5 um from the centre); other own scripts passed,+0.266 (signoff),0,+0.012 (signoff),not measured,0 (router),3166275,920630 (signoff cell area),make_chan.rst
+model_compare,handoff_outclk views (release 1.1; commit 93bfc1c script),scripts/compare_models.py: Liberty models against flat netlist and SPEF at three corners without derates; FAIL at slow (out_data[5] hold 0.051 ns optimistic against 0.05 tolerance); typ and fast within 0.034 ns; derates left out of models (up to 0.47 ns input setup at slow); rst_n not judged,not run,not run,not run,not run,not run,3166275,not measured,model_compare.rst
