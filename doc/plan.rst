@@ -359,10 +359,16 @@ register file, ``clk_rst`` and the trunk run without a sweep.
 
 The root gates and their enable registers are placed at the core centre, and
 the tree builder then moves each gate to the middle of its own sinks (run
-``cts_leaves2``). A clock pin must lie within 150 um of the cell that drives
-it. The tree builder leaves longer leaves on nets of under 200 sinks, so the
-tree step gathers such pins, up to eight within 100 um, under a buffer of
-their own.
+``cts_leaves2``). Through placement the gates sit on the site grid and are
+held firm, so that legalisation leaves them within 60 um of the centre; they
+are freed just before the tree. A clock pin must lie within 150 um of the
+cell that drives it. The tree builder leaves longer leaves on nets of under
+200 sinks, so the tree step gathers such pins, up to eight within 100 um,
+under a buffer of their own. No clock driver drives more than eight loads,
+the Liberty fanout limit: where the tree builder leaves more on one net,
+which it does when an H-tree level is too short for a buffer of its own, the
+tree step splits that net's loads by halves under buffers of the driver's
+cell.
 
 .. table:: Workloads
 
