@@ -376,12 +376,16 @@ What is open
   (runs/make_converge.rst).
 - The ECO still needs nine rounds: the hold rounds, the port clocks and the
   SRAM inputs are classes that the flow before routing does not repair.
-- The detours themselves remain in release 1.1. A channel east of the
-  banks removes most of them (trial ``ch60``), and its clean run
-  ``make_chan`` (runs/make_chan.rst) failed only on a clock buffer's fanout
-  and on the floorplan check's root gate distance; holding the root gates
-  FIRM (trial ``chf``) and splitting clock buffers over eight loads after
-  the tree remain to be run through a clean ``make signoff``.
+- The detours remained in release 1.1. A channel east of the banks
+  removes most of them (trial ``ch60``), and its clean run ``make_chan``
+  (runs/make_chan.rst) failed only on a clock buffer's fanout and on the
+  floorplan check's root gate distance. Release 1.2 (run ``make_adopt2``,
+  runs/make_adopt.rst) adds root gates held FIRM through placement and a
+  cap of eight loads on clock nets after the tree, and passed sign-off
+  with 2 nets over 1,000 um longer than their half-perimeter (32 in
+  release 1.1). Its routed flow database still starts the rounds with a
+  setup miss (-1.164 ns, five endpoints on one interpolator path that
+  placement read at +2.7 ns), and the fast hold rounds do the same work.
 - The placement estimates still read the detoured nets at their
   half-perimeter; the stages before global route repair on them as before.
 - The comparison of ``c7a`` with ``make_release2`` mixes 6 and 8 threads

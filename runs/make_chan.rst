@@ -104,3 +104,6 @@ To adopt the channel: hold the root gates FIRM on the site grid (trial
 ``chf``), keep every clock buffer at eight loads or fewer after the tree,
 and run a clean ``make signoff`` of both. Neither fix was run through the
 rounds and sign-off in this run.
+
+Both fixes were then run through a clean ``make signoff``: run
+``make_adopt2`` (runs/make_adopt.rst) passed, and is release 1.2.

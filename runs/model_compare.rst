@@ -51,8 +51,8 @@ Results
 
 The comparison fails at the slow corner: the models read the hold of
 ``out_data[5]`` 0.051 ns optimistic, over the 0.05 ns tolerance. This is a
-listed miss of the hand-off (README, open items). It is not a miss of the
-chip's timing, since sign-off times the flat design.
+miss of release 1.1's hand-off, not of the chip's timing, since sign-off
+times the flat design. Release 1.2's views pass (below).
 
 Causes
 ------
@@ -91,6 +91,26 @@ by 0.2 ns, and the script failed:
 
    compare_models: typ: 59 ports timed in both sessions (67 signal pins in the model), 1 over 0.050 ns; largest difference -0.2000 ns (sweep_sync hold: flat +0.688 ns, model +0.488 ns)
    compare_models: FAIL, 1 problems
+
+Release 1.2
+-----------
+
+Run ``model_compare_adopt2`` repeated the comparison, with the script of
+commit 93bfc1c, on the views that run ``make_adopt2`` wrote (release 1.2),
+and passed:
+
+::
+
+   compare_models: slow: rst_n setup not judged: flat +7.616 ns, model +9.404 ns (+1.789 ns)
+   compare_models: slow: 59 ports timed in both sessions (67 signal pins in the model), 0 over 0.050 ns; largest difference +0.0449 ns (out_data[7] hold: flat +8.691 ns, model +8.736 ns)
+   compare_models: slow: the derates take from the inputs' slack: setup up to 0.449 ns (adc_b_data[4]), hold up to 0.408 ns (adc_b_data[4])
+   compare_models: typ: 59 ports timed in both sessions (67 signal pins in the model), 0 over 0.050 ns; largest difference +0.0310 ns (out_data[7] hold: flat +5.192 ns, model +5.223 ns)
+   compare_models: fast: 59 ports timed in both sessions (67 signal pins in the model), 0 over 0.050 ns; largest difference +0.0211 ns (out_data[7] hold: flat +3.426 ns, model +3.447 ns)
+   compare_models: PASS, models within 0.050 ns of flat timing at slow, typ, fast
+
+The largest difference, 0.045 ns at the slow corner, is 0.005 ns inside the
+tolerance, and has the same cause as on release 1.1: the output's one table
+holds the latest path.
 
 What stays open
 ---------------

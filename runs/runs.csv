@@ -68,3 +68,8 @@ ci9,channel commit 1c6734e (clean clone; make ci),ci: 6 of 7 steps passed; floor
 chf,channel with root gates snapped and held FIRM (make_converge's synthesis; 6 threads),routed flow database before ECO: floorplan check PASS; nets over 1000 um longer than half-perimeter 3,-0.258 (extracted slow),-0.26,-0.368 (slow; 34 scan data pins),not measured,0 (router),3166275,not measured,flow_convergence.rst
 make_chan,full RTL TAPS 3 with the 60 um channel east of the banks (commit 1c6734e),make signoff from a clean checkout on 8 threads: SIGNOFF FAIL 27 passed; electrical failed (clkbuf_0__091516_ fanout 16 against 8); floorplan check failed (root gate 65.5 um from the centre); other own scripts passed,+0.266 (signoff),0,+0.012 (signoff),not measured,0 (router),3166275,920630 (signoff cell area),make_chan.rst
 model_compare,handoff_outclk views (release 1.1; commit 93bfc1c script),scripts/compare_models.py: Liberty models against flat netlist and SPEF at three corners without derates; FAIL at slow (out_data[5] hold 0.051 ns optimistic against 0.05 tolerance); typ and fast within 0.034 ns; derates left out of models (up to 0.47 ns input setup at slow); rst_n not judged,not run,not run,not run,not run,not run,3166275,not measured,model_compare.rst
+cf,channel with firm root gates (chf's placement) through the clock tree step with flow/clock_fanout.tcl (8 threads),clock tree database: clknet_0__091516_ split from 16 loads into 2 buffers of 8; no clock net over 8 loads (chf without the step: 1 net at 16),not timed,not timed,not timed,not measured,not routed,3166275,not measured,make_adopt.rst
+ci12,commit 28288b3 (channel and firm root gates; clean clone; make ci),ci: 7 of 7 steps passed in 11 min 33 s; floorplan check PASS,not timed,not timed,not timed,not measured,not routed,3166275,not measured,make_adopt.rst
+make_adopt,channel; root gates held FIRM through the clock tree; clock fanout cap (commit 28288b3),make signoff from a clean checkout on 8 threads beside make_adopt2; stopped on purpose in its last ECO round once make_adopt2 passed; no sign-off result,-0.25 (first round's start),not measured,-1.49 (first round's start),not measured,not routed,3166275,not measured,make_adopt.rst
+make_adopt2,full RTL TAPS 3 with the channel; root gates FIRM through placement and freed for the tree; clock fanout cap (commit b0f753a),make signoff from a clean checkout on 8 threads: SIGNOFF PASS 28 passed; every own script passed; release 1.2,+0.130 (signoff),0,+0.026 (signoff),not measured,0 (router),3166275,920271 (signoff cell area),make_adopt.rst
+model_compare_adopt2,make_adopt2's hand-off views (release 1.2; commit 93bfc1c script),scripts/compare_models.py: PASS; every port but rst_n within 0.045 ns (slow) 0.031 (typ) 0.021 (fast) of flat timing without derates; derates left out of models (up to 0.449 ns input setup at slow),not run,not run,not run,not run,not run,3166275,not measured,model_compare.rst
