@@ -6,10 +6,10 @@ SIGNOFF ?= signoff
 SBY ?= sby
 CONFIG := signoff/ofdr_chip.toml
 
-.PHONY: help cases unit bench mutants irq-proof four-state gating-share picture signoff-early check-floorplan ci signoff finish-gds clock-tree-report
+.PHONY: prerequisites help cases unit bench mutants irq-proof four-state gating-share picture signoff-early check-floorplan ci signoff finish-gds clock-tree-report
 
 help:
-	@echo "targets: cases unit bench mutants irq-proof synth floorplan place cts clock-tree-report signoff-early check-floorplan ci signoff handoff check-views compare-models"
+	@echo "targets: prerequisites cases unit bench mutants irq-proof synth floorplan place cts clock-tree-report signoff-early check-floorplan ci signoff handoff check-views compare-models"
 
 # Regenerate the bench's vectors from the model
 cases:
@@ -62,6 +62,11 @@ gating-share: place
 picture: place
 	$(PYTHON_EXE) scripts/layout_picture.py $(PLACED_ODB) runs/placed.png
 
+# Tools, modules, kit views and disk that make signoff needs, checked in
+# seconds before its first stage
+prerequisites:
+	$(PYTHON) scripts/prerequisites.py
+
 # Everything that CI runs, step by step, with a summary of what ran and passed
 ci:
 	$(PYTHON) scripts/ci.py
@@ -74,7 +79,7 @@ finish-gds:
 # Full sign-off from a clean checkout
 # The flow runs at a fixed thread count, so that a rebuild repeats the layout.
 SIGNOFF_CORES ?= 8
-signoff:
+signoff: prerequisites
 	$(MAKE) gds NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) eco NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) finish-gds

@@ -23,13 +23,17 @@ set exempt {rst_n}
 foreach clock [all_clocks] {
   lappend exempt {*}[get_full_name [get_property $clock sources]]
 }
+# Spare flip-flops have their clock and data pins tied low
 set problems {}
+set spares 0
 foreach line $findings {
   if {[regexp {^Warning: (.*)$} $line -> kind]} {
     continue
   }
   set name [string trim $line]
-  if {$name ne "" && $name ni $exempt} {
+  if {[string match spare_* $name]} {
+    incr spares
+  } elseif {$name ne "" && $name ni $exempt} {
     lappend problems "$kind: $name"
   }
 }
@@ -41,4 +45,4 @@ foreach pin [all_registers -clock_pins] {
 if {[llength $problems]} {
   error "timing setup: [llength $problems] findings, such as [lrange $problems 0 2], listed in $report"
 }
-puts "timing setup: every endpoint constrained, every register on one clock, inputs and outputs delayed but rst_n and the forwarded clock"
+puts "timing setup: every endpoint constrained, every register on one clock, inputs and outputs delayed but rst_n and the forwarded clock ($spares findings on spare cells left out)"

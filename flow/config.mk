@@ -50,6 +50,12 @@ export PRE_PDN_TCL = $(FLOW_DIR)/keep_supplies.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_supplies.tcl
 
+# Spare and decap cells
+# With TAPEOUT_CELLS = 1, flow/spares.tcl adds the spare clusters after
+# global placement and flow/decap.tcl the locked decaps before detailed
+# routing. With 0, the flow builds the layout of release 1.2.
+export TAPEOUT_CELLS ?= 0
+
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_placed.tcl
@@ -93,6 +99,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export GRT_SETUP_MARGIN = 0.2
 export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+ifeq ($(TAPEOUT_CELLS),1)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+endif
 
 # Detailed route and fill
 # Decap cells placed as fill after routing break the Metal1 spacing rule

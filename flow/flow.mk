@@ -22,9 +22,18 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 POST_ROUTE_SCRIPTS := flow/eco.mk flow/eco.tcl flow/eco.sdc flow/port_pins.tcl flow/port_clocks.tcl flow/long_nets.tcl flow/handoff.tcl flow/handoff_views.tcl flow/extract.tcl flow/corner_timing.tcl flow/corner_libs.tcl flow/placed_timing.tcl
 FLOW_SETTINGS := $(filter-out $(POST_ROUTE_SCRIPTS),$(wildcard flow/*.mk flow/*.tcl flow/*.py flow/*.sdc constraints/*.sdc)) $(FLOW_RTL)
 
-$(FLOW_WORK)/settings.stamp: $(FLOW_SETTINGS)
+# A change of TAPEOUT_CELLS starts afresh too
+# Its default stands in flow/config.mk, and the scripts read it from here.
+TAPEOUT_CELLS ?= $(shell sed -n 's/^export TAPEOUT_CELLS ?= //p' flow/config.mk)
+export TAPEOUT_CELLS
+$(FLOW_WORK)/settings.stamp: $(FLOW_SETTINGS) $(FLOW_WORK)/tapeout_cells.$(TAPEOUT_CELLS)
 	$(ORFS) clean_all
 	mkdir -p $(FLOW_WORK)
+	touch $@
+
+$(FLOW_WORK)/tapeout_cells.%:
+	mkdir -p $(FLOW_WORK)
+	rm -f $(FLOW_WORK)/tapeout_cells.*
 	touch $@
 
 synth: $(FLOW_WORK)/settings.stamp

@@ -70,5 +70,22 @@ close $stream
 report_checks -path_delay max -path_group adc_clk -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report
 
 # Unconstrained endpoints and unclocked registers in this mode
-check_setup -verbose -unconstrained_endpoints -no_clock -loops >> $report
+# Spare cells' tied pins are counted, not listed.
+set setup_report $report.setup
+check_setup -verbose -unconstrained_endpoints -no_clock -loops > $setup_report
+set stream [open $setup_report]
+set lines [split [read $stream] "\n"]
+close $stream
+set stream [open $report a]
+set spares 0
+foreach line $lines {
+  if {[string match spare_* [string trim $line]]} {
+    incr spares
+  } else {
+    puts $stream $line
+  }
+}
+puts $stream "check_setup: $spares findings on spare cells left out"
+close $stream
+file delete $setup_report
 puts "placed timing: $report"

@@ -5,9 +5,10 @@ set chain_count 8
 set column_width [expr {20 * [$block getDbUnitsPerMicron]}]
 
 # Collect the scan flops at their global placement
+# Spare flip-flops never clock, so they stay out of the chains.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^sg13g2_sdfrbpq?_[0-9]$} [[$inst getMaster] getName]]} {
+  if {[regexp {^sg13g2_sdfrbpq?_[0-9]$} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }

@@ -30,6 +30,12 @@ SIGNAL_LAYERS = ("Metal2", "Metal5")
 ROOT_GATES = 15
 ROOT_GATE_SPREAD_UM = 60.0
 ROOT_ENABLE_UM = 50.0
+SPARE_CLUSTERS = (80, 120)
+SPARE_REACH_UM = 110.0
+SPARE_KIT = {"tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi", "dff": "sg13g2_sdfrbp_1", "inv0": "sg13g2_inv_1",
+             "inv1": "sg13g2_inv_4", "buf0": "sg13g2_buf_1", "buf1": "sg13g2_buf_4", "nand2": "sg13g2_nand2_1",
+             "nor2": "sg13g2_nor2_1", "and2": "sg13g2_and2_1", "or2": "sg13g2_or2_1", "xor2": "sg13g2_xor2_1",
+             "mux2": "sg13g2_mux2_1"}
 
 # Pad map: west and east from top to bottom, north and south from west to east
 PADS = {
@@ -187,12 +193,14 @@ def main(path):
     check(not bare, "an I/O filler on both sides of every supply pad", " ".join(sorted(set(bare))))
 
     # Scan chains
-    flops = [inst for inst in insts if re.match(r"sg13g2_s?dfrbpq?_\d", inst.getMaster().getName())]
+    # Spare flip-flops stay out of the chains, with their scan pins tied low
+    flops = [inst for inst in insts if re.match(r"sg13g2_s?dfrbpq?_\d", inst.getMaster().getName())
+             and not inst.getName().startswith("spare_")]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sd")]
     check(not plain, "every flop a scan flop", f"{len(plain)} plain flops" if plain else f"{len(flops)} scan flops")
     scan_en = pads["scan_en"].findITerm("p2c").getNet() if "scan_en" in pads else None
     off = [inst.getName() for inst in insts if inst.getMaster().getName() in ("sg13g2_slgcp_1",) or inst.getMaster().getName().startswith("sg13g2_sdfrbp")
-           if not reaches(inst.findITerm("SCE"), scan_en)]
+           if not inst.getName().startswith("spare_") and not reaches(inst.findITerm("SCE"), scan_en)]
     check(not off, "scan_en reaches every scan flop and clock gate", " ".join(off[:3]))
     lengths, chained = [], set()
     for chain in range(CHAINS):
@@ -243,6 +251,8 @@ def main(path):
     check(not far, f"root gates within {ROOT_GATE_SPREAD_UM:.0f} um of the core centre, enable registers within {ROOT_ENABLE_UM:.0f} um",
           " ".join(far[:3]))
 
+    check_spares(block, insts, boxes, core, dbu)
+
     # Signal layers
     layers = (flow_setting("MIN_ROUTING_LAYER"), flow_setting("MAX_ROUTING_LAYER"))
     check(layers == SIGNAL_LAYERS, "flow routes signals on Metal2 to Metal5", " to ".join(map(str, layers)))
@@ -270,6 +280,80 @@ def main(path):
         print(f"check_floorplan: FAIL, {len(misses)} misses")
         sys.exit(1)
     print("check_floorplan: PASS")
+
+
+def tapeout_cells():
+    """Whether the flow adds spare and decap cells, from the environment or flow/config.mk."""
+    value = os.environ.get("TAPEOUT_CELLS") or flow_setting("TAPEOUT_CELLS") or "0"
+    return value.strip() == "1"
+
+
+def check_spares(block, insts, boxes, core, dbu):
+    """Spare clusters: kit, count, spread, keep-outs, ties and open outputs."""
+    spares = [inst for inst in insts if inst.getName().startswith("spare_")]
+    if not tapeout_cells():
+        check(not spares, "no spare cells with TAPEOUT_CELLS off", f"{len(spares)} found")
+        print("check_floorplan: skip spare count, kit and spread, since TAPEOUT_CELLS is off")
+        return
+    clusters = {}
+    misnamed = []
+    for inst in spares:
+        match = re.fullmatch(r"(spare_c\d+_r\d+|spare_g\d+)_([a-z0-9]+)", inst.getName())
+        if not match or SPARE_KIT.get(match[2]) != inst.getMaster().getName():
+            misnamed.append(inst.getName())
+            continue
+        clusters.setdefault(match[1], {})[match[2]] = inst
+    check(not misnamed, "every spare cell named by cluster and kit", " ".join(misnamed[:3]))
+    partial = [name for name, cells in clusters.items() if set(cells) != set(SPARE_KIT)]
+    check(not partial, f"every spare cluster holds the kit of {len(SPARE_KIT)} cells", " ".join(partial[:3]))
+    check(SPARE_CLUSTERS[0] <= len(clusters) <= SPARE_CLUSTERS[1],
+          f"{SPARE_CLUSTERS[0]} to {SPARE_CLUSTERS[1]} spare clusters", f"{len(clusters)} clusters, {len(spares)} cells")
+
+    # Ties, open outputs and dont_touch
+    wrong = []
+    for name, cells in clusters.items():
+        low = cells.get("tielo") and cells["tielo"].findITerm("L_LO").getNet()
+        for kind, inst in cells.items():
+            for term in inst.getITerms():
+                if term.getSigType() in ("POWER", "GROUND"):
+                    continue
+                net = term.getNet()
+                if term.isInputSignal() and (low is None or net is None or net.getName() != low.getName()):
+                    wrong.append(f"{inst.getName()}/{term.getMTerm().getName()} not tied low")
+                if term.isOutputSignal() and kind != "tielo" and net is not None:
+                    wrong.append(f"{inst.getName()}/{term.getMTerm().getName()} not open")
+            if inst.isDoNotTouch() != (kind != "dff"):
+                wrong.append(f"{inst.getName()} dont_touch {inst.isDoNotTouch()}")
+        if low is not None and len([term for term in low.getITerms() if term.isInputSignal()]) != \
+                sum(1 for inst in cells.values() for term in inst.getITerms() if term.isInputSignal()):
+            wrong.append(f"{low.getName()} reaches a cell outside its cluster")
+    check(not wrong, "spare inputs tied to their cluster's tie-low, outputs open, gates dont_touch", "; ".join(wrong[:3]))
+
+    # Keep-outs
+    keepouts = [blockage.getBBox() for blockage in block.getBlockages()] + list(boxes.values())
+    inside = [inst.getName() for inst in spares for box in keepouts
+              if inst.getBBox().xMax() > box.xMin() and inst.getBBox().xMin() < box.xMax()
+              and inst.getBBox().yMax() > box.yMin() and inst.getBBox().yMin() < box.yMax()]
+    check(not inside, "no spare cell in a macro halo or a channel", " ".join(inside[:3]))
+
+    # Spread over the standard-cell area, sampled every 10 um
+    centres = []
+    for cells in clusters.values():
+        xs = [inst.getBBox().xMin() for inst in cells.values()] + [inst.getBBox().xMax() for inst in cells.values()]
+        ys = [inst.getBBox().yMin() for inst in cells.values()] + [inst.getBBox().yMax() for inst in cells.values()]
+        centres.append(((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
+    sample = round(10 * dbu)
+    farthest, where = 0.0, None
+    for x in range(core.xMin() + sample // 2, core.xMax(), sample):
+        for y in range(core.yMin() + sample // 2, core.yMax(), sample):
+            if any(box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax() for box in keepouts):
+                continue
+            nearest = min((((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres), default=float("inf"))
+            if nearest > farthest:
+                farthest, where = nearest, (x, y)
+    detail = f"{farthest / dbu:.1f} um at ({where[0] / dbu:.0f}, {where[1] / dbu:.0f})" if where else "no cell area"
+    check(where is not None and farthest <= SPARE_REACH_UM * dbu,
+          f"every point of the cell area within {SPARE_REACH_UM:.0f} um of a spare cluster", detail)
 
 
 def loads(net):

@@ -2,6 +2,7 @@
 """CI steps"""
 
 import json
+import os
 import re
 import subprocess
 import sys
@@ -71,6 +72,9 @@ def unit_result(log):
 
 def main():
     LOGS.mkdir(parents=True, exist_ok=True)
+
+    # Place with the spare and decap cells on
+    os.environ["TAPEOUT_CELLS"] = "1"
     targets = subprocess.run(["make", "-pn", "-f", "Makefile"], cwd=ROOT, capture_output=True, text=True).stdout
     results = []
     for title, target, judge in STEPS:

@@ -85,6 +85,8 @@ def trace(net, cache):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spares"
     parts = name.split(".")
     if parts[0] == "u_core" and len(parts) > 2:
         return parts[1]
@@ -125,7 +127,7 @@ def main(path):
         totals[unit]["gated"] += behind_gate
         if not behind_gate:
             through = f" (through {gates} gate{'s' if gates > 1 else ''})" if gates else ""
-            ungated[(unit, source + through)] += 1
+            ungated[(unit, "its cluster's tie-low" if unit == "spares" else source + through)] += 1
 
     flops = sum(count["flops"] for count in totals.values())
     if flops == 0:

@@ -79,7 +79,11 @@ def extract(odb_path, out_path):
     block = db.getChip().getBlock() if db.getChip() else None
     if block is None:
         raise SystemExit(f"{odb_path} holds no design")
-    flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
+    # Spare flip-flops are left out of the chains by name
+    flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())
+             and not inst.getName().startswith("spare_")]
+    spares = sum(1 for inst in block.getInsts() if inst.getName().startswith("spare_") and SCAN_FLOP.match(inst.getMaster().getName()))
+    print(f"scan_shift: {len(flops)} scan flops, {spares} spare flops left out", flush=True)
     chains = []
     for chain in range(CHAIN_COUNT):
         result = {"chain": chain, "flops": [], "parities": [], "parity": 0, "error": None}
