@@ -6,10 +6,10 @@ SIGNOFF ?= signoff
 SBY ?= sby
 CONFIG := signoff/ofdr_chip.toml
 
-.PHONY: prerequisites help cases unit bench mutants irq-proof four-state gating-share picture signoff-early check-floorplan ci signoff finish-gds clock-tree-report
+.PHONY: prerequisites spare-table help cases unit bench mutants irq-proof four-state gating-share picture signoff-early check-floorplan ci signoff finish-gds clock-tree-report
 
 help:
-	@echo "targets: prerequisites cases unit bench mutants irq-proof synth floorplan place cts clock-tree-report signoff-early check-floorplan ci signoff handoff check-views compare-models"
+	@echo "targets: prerequisites cases unit bench mutants irq-proof synth floorplan place cts clock-tree-report signoff-early check-floorplan ci signoff spare-table handoff check-views compare-models"
 
 # Regenerate the bench's vectors from the model
 cases:
@@ -66,6 +66,10 @@ picture: place
 # seconds before its first stage
 prerequisites:
 	$(PYTHON) scripts/prerequisites.py
+
+# Spare clusters of the repaired layout, for a metal-only change
+spare-table:
+	$(PYTHON) scripts/spare_table.py $(ECO_RESULTS)/6_final.odb --csv runs/spare_cells.csv --rst runs/spare_cells.rst
 
 # Everything that CI runs, step by step, with a summary of what ran and passed
 ci:

@@ -187,12 +187,21 @@ foreach place $places {
     if {$kind eq "tielo"} {
       [$inst findITerm L_LO] connect $low
     }
-    if {$kind ne "dff"} {
-      $inst setDoNotTouch 1
-    }
     incr count
   }
-  $low setDoNotTouch 1
 }
+
+# Join the supplies, then mark the gates and tie nets dont_touch
+# global_connect skips do-not-touch cells, so the mark comes after it.
 global_connect
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match *_dff [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_low [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 puts "spares: [llength $places] clusters of [llength $kit] cells, $count cells, $skipped grid points without room, $added clusters added beside macros"

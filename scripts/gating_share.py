@@ -147,6 +147,11 @@ def main(path):
     for (unit, source), count in sorted(ungated.items(), key=lambda item: -item[1]):
         print(f"gating_share: ungated {count:5} in {unit}, clock from {source}")
 
+    # Only spare flip-flops may have their clock tied
+    stray = sum(count for (unit, source), count in ungated.items() if unit != "spares" and source.startswith("sg13g2_tie"))
+    if stray:
+        fail(f"{stray} flip-flops outside the spare clusters have a tied clock")
+
     if share < REQUIRED_SHARE:
         fail(f"{share:.1%} of flip-flops are behind a clock gate, below {REQUIRED_SHARE:.0%}")
     print(f"gating_share: PASS, {share:.1%} of {flops} flip-flops are behind a clock gate (at least {REQUIRED_SHARE:.0%})")
