@@ -164,6 +164,9 @@ proc row_orient {y} {
 }
 
 # Place each cluster and tie its inputs low
+# The cells are held FIRM on the site grid, since legalization otherwise
+# moves clusters by a few microns and opens the spread past 110 um (run
+# make_r13b's floorplan check read 110.0 um at (1413, 1262)).
 set count 0
 foreach place $places {
   lassign $place column row x y
@@ -177,7 +180,7 @@ foreach place $places {
     set cell_y [expr {$y + $cell_row * $row_height}]
     $inst setOrient [row_orient $cell_y]
     $inst setLocation [expr {$x + [lindex $offsets $cell_row]}] $cell_y
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
     lset offsets $cell_row [expr {[lindex $offsets $cell_row] + [$master getWidth]}]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
