@@ -73,3 +73,6 @@ ci12,commit 28288b3 (channel and firm root gates; clean clone; make ci),ci: 7 of
 make_adopt,channel; root gates held FIRM through the clock tree; clock fanout cap (commit 28288b3),make signoff from a clean checkout on 8 threads beside make_adopt2; stopped on purpose in its last ECO round once make_adopt2 passed; no sign-off result,-0.25 (first round's start),not measured,-1.49 (first round's start),not measured,not routed,3166275,not measured,make_adopt.rst
 make_adopt2,full RTL TAPS 3 with the channel; root gates FIRM through placement and freed for the tree; clock fanout cap (commit b0f753a),make signoff from a clean checkout on 8 threads: SIGNOFF PASS 28 passed; every own script passed; release 1.2,+0.130 (signoff),0,+0.026 (signoff),not measured,0 (router),3166275,920271 (signoff cell area),make_adopt.rst
 model_compare_adopt2,make_adopt2's hand-off views (release 1.2; commit 93bfc1c script),scripts/compare_models.py: PASS; every port but rst_n within 0.045 ns (slow) 0.031 (typ) 0.021 (fast) of flat timing without derates; derates left out of models (up to 0.449 ns input setup at slow),not run,not run,not run,not run,not run,3166275,not measured,model_compare.rst
+trace_interp_b,make_adopt2's routed flow database before the repair rounds (base/6_final.odb) with round slow_func's SPEF; scripts/trace_path.tcl (3 threads),worst path sub[2][3] to part_low[22]: -1.164 ns extracted against +3.878 ns on placement estimates; five nets routed 3.3 to 4.1 times their half-perimeter round u_align_ram,-1.164 (slow func; part_low[*] only),not measured,not timed,not measured,not measured,3166275,not measured,trace_interp_b.rst
+compare_self_adopt2,make_adopt2's signed-off database and sign-off SPEF on both sides; scripts/compare_paths.py (3 sessions at once),every difference +0.000 in 3 modes and 3 corners; func slow setup +0.130 and fast hold +0.026 as at sign-off,+0.130 (func slow),not measured,+0.026 (func fast),not measured,not measured,3166275,not measured,compare_paths.rst
+compare_base_adopt2,make_adopt2's routed flow database (base/6_final.odb; flow SPEF) against its signed-off database (sign-off SPEF); scripts/compare_paths.py (3 sessions at once),func slow setup -1.164 to +0.130 ns; shift slow hold -1.436 to +0.251 ns,-1.164 (base) +0.130 (signed off),not measured,-1.436 (base shift slow) +0.026 (signed off),not measured,not measured,3166275,not measured,compare_paths.rst
