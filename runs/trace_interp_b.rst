@@ -7,8 +7,13 @@ routed flow database (``base/6_final.odb``, before any repair round) with
 corner in functional mode (``constraints/func.sdc``), first on the SPEF that
 the first repair round reads (``eco/slow_func.spef``, extracted from that
 database at 1.12 times nominal capacitance), then on placement estimates of
-the same database after ``flow/layer_rc.tcl``. Its nets were followed back
-through ``base/3_place.odb`` and ``base/5_1_grt.odb``.
+the same database after ``flow/layer_rc.tcl``, and last on global-route
+estimates after ``global_route`` on the routed database. The global router
+keeps the existing routes there, so the last model gives the routed lengths
+at the layer values (``_034531_``: 0.1470 pF against 0.1469 pF from the
+script's own sum), which is how the repair after global route sees a
+detour that the router keeps. The path's nets were followed back through
+``base/3_place.odb`` and ``base/5_1_grt.odb``.
 
 ::
 
@@ -31,20 +36,22 @@ slack on the extracted parasitics and +3.878 ns on placement estimates.
 On placement estimates other start points are worse for the same end
 points (the worst, ``u_resample_gen.inst_frac[2]``, reaches
 ``part_low[23]`` at +2.605 ns), so the end points read 3.6 to 3.9 ns apart
-and the path itself 5.04 ns apart.
+and the path itself 5.04 ns apart. On the routes at the layer values the
+path has +0.372 ns, so 3.51 ns of the gap comes from the length of the
+routes and 1.54 ns from the capacitance per micron.
 
 .. table:: End points below +1 ns (slack in ns)
 
-   ============================  =========  =========  =====
-   End point                     Extracted  Estimated  Gap
-   ============================  =========  =========  =====
-   ``part_low[18]``              -0.034     +3.703     3.737
-   ``part_low[19]``              -0.148     +3.450     3.597
-   ``part_low[20]``              -0.362     +3.232     3.594
-   ``part_low[22]``              -1.164     +2.748     3.912
-   ``part_low[23]``              -1.056     +2.605     3.661
-   ``part_low[25]``              +0.229     +3.509     3.281
-   ============================  =========  =========  =====
+   ============================  =========  =========  =====  ============
+   End point                     Extracted  Estimated  Gap    Layer values
+   ============================  =========  =========  =====  ============
+   ``part_low[18]``              -0.034     +3.703     3.737  +1.148
+   ``part_low[19]``              -0.148     +3.450     3.597  +0.860
+   ``part_low[20]``              -0.362     +3.232     3.594  +0.399
+   ``part_low[22]``              -1.164     +2.748     3.912  +0.290
+   ``part_low[23]``              -1.056     +2.605     3.661  -0.001
+   ``part_low[25]``              +0.229     +3.509     3.281  +0.266
+   ============================  =========  =========  =====  ============
 
 Five of the path's 24 nets carry the gap. Each crosses the row of
 ``u_align_ram``, whose macro spans the core from its west edge (x = 368 um)
@@ -71,13 +78,14 @@ In the table, x is the extracted SPEF, e the placement estimate and l the
 routed length at ``flow/layer_rc.tcl``'s values per layer. Cap is the wire
 capacitance, Drv the delay of the driving cell and Slew the slew at the
 path's load. The table comes from the script's net table, which lists all
-24 nets with these columns and their estimated wire delay and slew. The nets are routed 3.3 to 4.1 times their half-perimeter
-with 12 to 26 vias each. Their wire delays are small (0.069 to 0.081 ns
+24 nets with these columns and their estimated wire delay and slew. The
+nets are routed 3.3 to 4.1 times their half-perimeter with 12 to 26 vias
+each. Their wire delays are small (0.069 to 0.081 ns
 extracted, 0.010 to 0.016 ns estimated). The loss is in the drivers.
 Three of them are size-1 cells loaded with 0.17 to 0.20 pF in all, and the
 driver and wire delay of the five stages add up to 4.42 ns more on the
-extraction than on the estimates. The cells after them take another 0.41 ns, mostly from the
-slow input slews (``_105955_`` 0.460 against 0.284 ns, ``_119049_`` 0.557
+extraction than on the estimates. The cells after them take another
+0.41 ns, mostly from the slow input slews (``_105955_`` 0.460 against 0.284 ns, ``_119049_`` 0.557
 against 0.386 ns), and the end point's setup time grows from 0.509 to
 0.727 ns at a D slew of 2.513 ns. The clock tree makes no difference
 (+0.012 ns net of launch, capture and pessimism removal). The other 19 nets
@@ -110,12 +118,18 @@ On this path it put ``rebuffer20720`` (sg13g2_buf_8) on ``_015969_``, which
 moved the 709 um detour to ``net20719``, sized ``_106435_`` up from a21oi_1
 to a21oi_2 and swapped the inputs of ``_106367_``. It left the register
 ``sub[2][3]``, ``_105953_`` (nand2_1) and ``_125679_`` (xnor2_1) at size 1
-on routes of 691 to 895 um. The routed database's worst slack is 1.17 ns
-below the repair's last figure. The repair's estimates take
-``flow/layer_rc.tcl``'s values, which were fitted to the nominal
+on routes of 691 to 895 um. The routes at the layer values still read
+``part_low[23]`` at -0.001 ns, close to the repair's last figure, so
+detailed routing kept the detours that the global route had found.
+
+What the repair did not see is the capacitance per micron. Its estimates
+take ``flow/layer_rc.tcl``'s values, which were fitted to the nominal
 extraction, while the slow SPEF carries 1.12 times nominal capacitance. On
 these five routed nets the extraction is 1.30 to 1.43 times the layer
-values, or 1.16 to 1.27 times once the corner's 1.12 is taken out.
+values, or 1.16 to 1.27 times once the corner's 1.12 is taken out. That
+costs the path 1.54 ns. The drivers of ``_015555_``, ``_016037_`` and
+``_034531_``, for example, take 1.837, 0.983 and 1.919 ns on the extraction
+against 1.371, 0.582 and 1.493 ns at the layer values.
 
 The repair rounds on the routed database closed the path. In the
 signed-off database ``u_interp_b`` has +0.130 ns at the slow corner, the
@@ -124,10 +138,13 @@ design's worst setup slack (run ``compare_base_adopt2``).
 Not checked
 -----------
 
-- The path was not timed on global-route estimates, and the global routes
-  of these nets were not compared with their detailed routes, so it is not
-  known how much of the 1.17 ns comes from the missing corner scale, from
-  the layer values and from routes that grew in detailed routing.
+- The flow's own global routes (before detailed routing) were not read
+  back. The layer-value model above uses the detailed routes, and only
+  its agreement with the repair's last figure suggests that the global
+  routes had the same detours.
+- Why the layer values fall 16 to 27% short on these nets at nominal
+  capacitance was not checked. Coupling to neighbours on Metal3 is one
+  candidate.
 - The buffer that the repair removed was not identified, nor whether it
   lay on one of these nets.
 - Other units were not searched for nets that cross ``u_align_ram`` or the

@@ -169,6 +169,19 @@ foreach stage $estimated_stages {
 }
 puts [format "trace: same path %.3f ns on placement estimates" [dict get $again slack]]
 
+# Time the routes at the layer values
+# On a routed database the global router keeps the existing routes, so these
+# estimates give the routed lengths at flow/layer_rc.tcl's values per layer,
+# as the repair after global route sees a detour that the router keeps.
+source $root/flow/layers.tcl
+global_route
+estimate_parasitics -global_routing
+set routed_slacks [endpoint_slacks $ends]
+set routed [same_path $worst]
+set routed_report [path_report $routed]
+set routed_stages [path_stages $routed]
+puts [format "trace: same path %.3f ns on the routes at the layer values" [dict get $routed slack]]
+
 # Geometry of a net: pins, half-perimeter, length by layer and vias
 proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
@@ -250,12 +263,15 @@ say "estimated: estimate_parasitics -placement after flow/layer_rc.tcl"
 say ""
 say [string trimright [lindex [split [string trim $unannotated] \n] 0]]
 say ""
-say [format "%-60s %10s %10s %10s" endpoint extracted estimated gap]
+say [format "%-60s %10s %10s %10s %10s" endpoint extracted estimated gap routes]
 foreach name [dict keys $extracted_slacks] {
   set ex [dict get $extracted_slacks $name]
   set es [dict get $estimated_slacks $name]
-  say [format "%-60s %10.3f %10.3f %10.3f" $name $ex $es [expr {$es - $ex}]]
+  say [format "%-60s %10.3f %10.3f %10.3f %10.3f" $name $ex $es [expr {$es - $ex}] [dict get $routed_slacks $name]]
 }
+say ""
+say [format "same path: extracted %.3f ns, placement estimates %.3f ns, routes at the layer values %.3f ns" \
+  [dict get $worst slack] [dict get $again slack] [dict get $routed slack]]
 say ""
 say [format "worst on placement estimates: %.3f ns, %s -> %s" [dict get $estimated_worst slack] \
   [dict get $estimated_worst start] [dict get $estimated_worst end]]
@@ -263,12 +279,13 @@ say ""
 
 # Net table: one line a net on the path
 set dbnets {}
-say [format "%-4s %-40s %3s %7s %7s %6s %4s  %-30s %7s %7s %7s %7s %7s %7s %7s %7s %7s" \
-  net name fo hpwl routed detour vias layers cap_x cap_e cap_l cell_x cell_e wire_x wire_e slew_x slew_e]
+say [format "%-4s %-40s %3s %7s %7s %6s %4s  %-30s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s" \
+  net name fo hpwl routed detour vias layers cap_x cap_e cap_l cell_x cell_e cell_l wire_x wire_e slew_x slew_e]
 set index 0
-foreach stage $extracted_stages other $estimated_stages {
+foreach stage $extracted_stages other $estimated_stages layered $routed_stages {
   lassign $stage driver name load from_arrival to_arrival from_slew to_slew cell_delay
   lassign $other - - - est_from est_to - est_slew est_cell
+  set routed_cell [lindex $layered 7]
   incr index
   set net [sta::sta_to_db_net [get_nets $name]]
   if {$net eq "NULL"} {
@@ -285,16 +302,16 @@ foreach stage $extracted_stages other $estimated_stages {
     lappend by_layer [format "%s:%.0f" [string map {Metal M} $layer] [dict get $lengths $layer]]
   }
   set detour [expr {$hpwl > 0 ? $routed / $hpwl : 0}]
-  say [format "%-4s %-40s %3d %7.1f %7.1f %6.2f %4d  %-30s %7.4f %7.4f %7.4f %7s %7s %7.3f %7.3f %7.3f %7.3f" \
+  say [format "%-4s %-40s %3d %7.1f %7.1f %6.2f %4d  %-30s %7.4f %7.4f %7.4f %7s %7s %7s %7.3f %7.3f %7.3f %7.3f" \
     n$index $name [llength $loads] $hpwl $routed $detour $vias [join $by_layer " "] \
-    [dict get $extracted_caps $name] [dict get $estimated_caps $name] [layer_cap $lengths] $cell_delay $est_cell \
+    [dict get $extracted_caps $name] [dict get $estimated_caps $name] [layer_cap $lengths] $cell_delay $est_cell $routed_cell \
     [expr {$to_arrival - $from_arrival}] [expr {$est_to - $est_from}] $to_slew $est_slew]
 }
 say ""
 say "Columns: fo loads, hpwl and routed in um, wire capacitance in pF, delay of the"
 say "driving cell, wire delay (arrival at the path's load minus arrival at the"
 say "driver) and slew at the load in ns; _x on the extracted parasitics, _e on"
-say "placement estimates, cap_l the routed length at flow/layer_rc.tcl's values."
+say "placement estimates, _l the routed lengths at flow/layer_rc.tcl's values."
 say ""
 
 # Pins of each net
@@ -358,5 +375,7 @@ say "Extracted parasitics"
 say $extracted_report
 say "Placement estimates, same path"
 say $estimated_report
+say "Routes at the layer values, same path"
+say $routed_report
 close $stream
 puts "trace: wrote $::env(TRACE_REPORT)"
