@@ -63,7 +63,7 @@ Runs
 ----
 
 Both runs read run ``make_adopt2``'s databases, with 3 sessions at once
-(1 min 46 s and 1 min 41 s).
+(under 2 min each).
 
 ``compare_self_adopt2``
    The signed-off database (``eco/6_final.odb``) and sign-off's SPEF files

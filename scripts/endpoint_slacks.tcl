@@ -64,7 +64,7 @@ read_spef $::env(SLACK_SPEF)
 sta::set_path_divider /
 puts "slacks: $::env(SLACK_MODE) $role, [sta::endpoint_count] endpoints"
 
-# Group of an endpoint: its unit and its kind
+# Unit and kind of an endpoint
 proc unit_of {name} {
   if {[regexp {^u_core\.(u_[A-Za-z_0-9]+)} $name -> unit]} {
     return $unit
