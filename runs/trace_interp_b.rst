@@ -77,19 +77,19 @@ core's edge.
 In the table, x is the extracted SPEF, e the placement estimate and l the
 routed length at ``flow/layer_rc.tcl``'s values per layer. Cap is the wire
 capacitance, Drv the delay of the driving cell and Slew the slew at the
-path's load. The table comes from the script's net table, which lists all
-24 nets with these columns and their estimated wire delay and slew. The
-nets are routed 3.3 to 4.1 times their half-perimeter with 12 to 26 vias
-each. Their wire delays are small (0.069 to 0.081 ns
-extracted, 0.010 to 0.016 ns estimated). The loss is in the drivers.
-Three of them are size-1 cells loaded with 0.17 to 0.20 pF in all, and the
-driver and wire delay of the five stages add up to 4.42 ns more on the
-extraction than on the estimates. The cells after them take another
-0.41 ns, mostly from the slow input slews (``_105955_`` 0.460 against 0.284 ns, ``_119049_`` 0.557
-against 0.386 ns), and the end point's setup time grows from 0.509 to
-0.727 ns at a D slew of 2.513 ns. The clock tree makes no difference
-(+0.012 ns net of launch, capture and pessimism removal). The other 19 nets
-are 4 to 65 um long with detour ratios of 0.77 to 1.51.
+path's load. The table comes from the script's net table, which lists all 24
+nets with these columns and their estimated wire delay and slew. The nets
+are routed 3.3 to 4.1 times their half-perimeter with 12 to 26 vias each.
+Their wire delays are small (0.069 to 0.081 ns extracted, 0.010 to 0.016 ns
+estimated). The loss is in the drivers. Three of them are size-1 cells
+loaded with 0.17 to 0.20 pF in all, and the driver and wire delay of the
+five stages add up to 4.42 ns more on the extraction than on the estimates.
+The cells after them take another 0.41 ns, mostly from the slow input slews
+(``_105955_`` 0.460 against 0.284 ns, ``_119049_`` 0.557 against 0.386 ns),
+and the end point's setup time grows from 0.509 to 0.727 ns at a D slew of
+2.513 ns. The clock tree makes no difference (+0.012 ns net of launch,
+capture and pessimism removal). The other 19 nets are 4 to 65 um long with
+detour ratios of 0.77 to 1.51.
 
 Cause
 -----
