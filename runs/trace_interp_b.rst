@@ -12,14 +12,15 @@ estimates after ``global_route`` on the routed database. The global router
 keeps the existing routes there, so the last model gives the routed lengths
 at the layer values (``_034531_``: 0.1470 pF against 0.1469 pF from the
 script's own sum), which is how the repair after global route sees a
-detour that the router keeps. The path's nets were followed back through
-``base/3_place.odb`` and ``base/5_1_grt.odb``.
+detour that the router keeps. The path's nets, and the cells removed since,
+were followed back through ``base/3_place.odb``, ``base/4_cts.odb`` and
+``base/5_1_grt.odb``.
 
 ::
 
    TRACE_ODB=$B/base/6_final.odb TRACE_SPEF=$B/eco/slow_func.spef \
    TRACE_ENDPOINTS='u_core.u_interp_b.g_step[1].part_low[*]*/D' \
-   TRACE_HISTORY="$B/base/3_place.odb $B/base/5_1_grt.odb" \
+   TRACE_HISTORY="$B/base/3_place.odb $B/base/4_cts.odb $B/base/5_1_grt.odb" \
    TRACE_REPORT=trace_interp_b.rpt PROJECT_ROOT=$PWD \
      openroad -exit -no_init -threads 3 scripts/trace_path.tcl
 
@@ -116,11 +117,13 @@ points and ends at +0.004 ns against its 0.2 ns margin:
 
 On this path it put ``rebuffer20720`` (sg13g2_buf_8) on ``_015969_``, which
 moved the 709 um detour to ``net20719``, sized ``_106435_`` up from a21oi_1
-to a21oi_2 and swapped the inputs of ``_106367_``. It left the register
-``sub[2][3]``, ``_105953_`` (nand2_1) and ``_125679_`` (xnor2_1) at size 1
-on routes of 691 to 895 um. The routes at the layer values still read
-``part_low[23]`` at -0.001 ns, close to the repair's last figure, so
-detailed routing kept the detours that the global route had found.
+to a21oi_2 and swapped the inputs of ``_106367_``. The buffer it removed,
+``hold15688`` (a delay cell on ``core_scan_en`` at x = 1,661 um), is not on
+this path. It left the register ``sub[2][3]``, ``_105953_`` (nand2_1) and
+``_125679_`` (xnor2_1) at size 1 on routes of 691 to 895 um. The routes at
+the layer values still read ``part_low[23]`` at -0.001 ns, close to the
+repair's last figure, so detailed routing kept the detours that the global
+route had found.
 
 What the repair did not see is the capacitance per micron. Its estimates
 take ``flow/layer_rc.tcl``'s values, which were fitted to the nominal
@@ -145,8 +148,6 @@ Not checked
 - Why the layer values fall 16 to 27% short on these nets at nominal
   capacitance was not checked. Coupling to neighbours on Metal3 is one
   candidate.
-- The buffer that the repair removed was not identified, nor whether it
-  lay on one of these nets.
 - Other units were not searched for nets that cross ``u_align_ram`` or the
   bank macros.
 - Via resistance is the flow's extraction as the repair round reads it,

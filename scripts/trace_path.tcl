@@ -366,6 +366,26 @@ foreach file $history {
       }
     }
   }
+
+  # List the cells taken out since, with the signal nets they joined
+  set removed {}
+  foreach inst [$earlier_block getInsts] {
+    if {[$block findInst [$inst getName]] ne "NULL"} {
+      continue
+    }
+    set joined {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend joined [[$iterm getMTerm] getName]=[[$iterm getNet] getName]
+      }
+    }
+    lappend removed [format "%s (%s) at (%.1f, %.1f) %s" [$inst getName] [[$inst getMaster] getName] \
+      {*}[box_center [$inst getBBox]] [join $joined " "]]
+  }
+  say "  cells since removed: [llength $removed]"
+  foreach line [lrange $removed 0 19] {
+    say "    $line"
+  }
   odb::dbDatabase_destroy $earlier
   say ""
 }
