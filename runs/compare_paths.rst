@@ -27,7 +27,8 @@ database and the folder of SPEF files that sign-off extracted from it:
 
 A folder is searched for one ``slow_*.spef``, ``typ_*.spef`` and
 ``fast_*.spef``. You can give ``CORNER=FILE`` instead, once for each corner.
-``--modes`` and ``--corners`` narrow the runs. Each mode and corner of each
+``--modes`` and ``--corners`` narrow the runs, and ``--reuse`` writes the
+report again from the slack lists of an earlier run in ``--work``. Each mode and corner of each
 side is timed by ``scripts/endpoint_slacks.tcl`` in an openroad session of
 its own on one thread, because with several corners loaded the fast corner
 takes slow delays. ``--jobs`` sets how many sessions run at once.
@@ -110,5 +111,8 @@ Limits
   on that database.
 - The script reads a database, not the netlist ``eco/6_final.v``.
 - A session that fails stops the script (tried with a truncated SPEF). A
-  group empty on one side was not met on these inputs, so that exit has
-  not been seen on real data.
+  group empty on one side was not met on these inputs. With ``--reuse``,
+  which reads the slack lists already in ``--work``, that exit was seen on
+  a copy of run ``compare_base_adopt2``'s lists with the SRAM macro pins
+  taken out of one side: the report listed the group for setup and hold,
+  and the script ended with status 1.

@@ -29,6 +29,8 @@ def parse_args():
     parser.add_argument("--report", required=True, help="reStructuredText report")
     parser.add_argument("--work", required=True, help="folder for the session logs and slack lists")
     parser.add_argument("--jobs", type=int, default=3, help="sessions at once, one thread each")
+    parser.add_argument("--reuse", action="store_true",
+                        help="read the slack lists already in --work instead of timing again")
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=list(MODES))
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
     return parser.parse_args()
@@ -59,9 +61,13 @@ def spef_files(entries, corners):
 
 
 def run_session(task):
-    side, database, spef, mode, corner, work = task
+    side, database, spef, mode, corner, work, reuse = task
     out = work / f"{side}_{mode}_{corner}.tsv"
     log = work / f"{side}_{mode}_{corner}.log"
+    if reuse:
+        if out.is_file():
+            return task, out, None
+        return task, None, f"no slack list {out} to reuse"
     environment = dict(os.environ, SLACK_ODB=str(database), SLACK_SPEF=str(spef),
                        SLACK_SDC=" ".join(str(ROOT / name) for name in MODES[mode]),
                        SLACK_MODE=mode, SLACK_CORNER=corner, SLACK_OUT=str(out), PROJECT_ROOT=str(ROOT))
@@ -144,13 +150,13 @@ def main():
             sys.exit(f"compare: cannot read {name}")
 
     # Time each side, mode and corner in a session of its own
-    tasks = [(side, sides[side][0], sides[side][1][corner], mode, corner, work)
+    tasks = [(side, sides[side][0], sides[side][1][corner], mode, corner, work, args.reuse)
              for mode in args.modes for corner in args.corners for side in sides]
     results = {}
     failures = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         for task, out, error in pool.map(run_session, tasks):
-            side, _, _, mode, corner, _ = task
+            side, _, _, mode, corner, _, _ = task
             print(f"compare: {side} {mode} {corner}: {error or 'done'}", flush=True)
             if error:
                 failures.append(f"{side} {mode} {corner}: {error}")
