@@ -279,13 +279,14 @@ say ""
 
 # Net table: one line a net on the path
 set dbnets {}
-say [format "%-4s %-40s %3s %7s %7s %6s %4s  %-30s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s" \
-  net name fo hpwl routed detour vias layers cap_x cap_e cap_l cell_x cell_e cell_l wire_x wire_e slew_x slew_e]
+say [format "%-4s %-40s %3s %7s %7s %6s %4s  %-30s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s" \
+  net name fo hpwl routed detour vias layers cap_x cap_e cap_l cell_x cell_e cell_l wire_x wire_e wire_l \
+  slew_x slew_e slew_l]
 set index 0
 foreach stage $extracted_stages other $estimated_stages layered $routed_stages {
   lassign $stage driver name load from_arrival to_arrival from_slew to_slew cell_delay
   lassign $other - - - est_from est_to - est_slew est_cell
-  set routed_cell [lindex $layered 7]
+  lassign $layered - - - routed_from routed_to - routed_slew routed_cell
   incr index
   set net [sta::sta_to_db_net [get_nets $name]]
   if {$net eq "NULL"} {
@@ -302,10 +303,11 @@ foreach stage $extracted_stages other $estimated_stages layered $routed_stages {
     lappend by_layer [format "%s:%.0f" [string map {Metal M} $layer] [dict get $lengths $layer]]
   }
   set detour [expr {$hpwl > 0 ? $routed / $hpwl : 0}]
-  say [format "%-4s %-40s %3d %7.1f %7.1f %6.2f %4d  %-30s %7.4f %7.4f %7.4f %7s %7s %7s %7.3f %7.3f %7.3f %7.3f" \
+  say [format "%-4s %-40s %3d %7.1f %7.1f %6.2f %4d  %-30s %7.4f %7.4f %7.4f %7s %7s %7s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f" \
     n$index $name [llength $loads] $hpwl $routed $detour $vias [join $by_layer " "] \
     [dict get $extracted_caps $name] [dict get $estimated_caps $name] [layer_cap $lengths] $cell_delay $est_cell $routed_cell \
-    [expr {$to_arrival - $from_arrival}] [expr {$est_to - $est_from}] $to_slew $est_slew]
+    [expr {$to_arrival - $from_arrival}] [expr {$est_to - $est_from}] [expr {$routed_to - $routed_from}] \
+    $to_slew $est_slew $routed_slew]
 }
 say ""
 say "Columns: fo loads, hpwl and routed in um, wire capacitance in pF, delay of the"
