@@ -8,11 +8,11 @@ corner in functional mode (``constraints/func.sdc``), first on the SPEF that
 the first repair round reads (``eco/slow_func.spef``, extracted from that
 database at 1.12 times nominal capacitance), then on placement estimates of
 the same database after ``flow/layer_rc.tcl``, and last on global-route
-estimates after ``global_route`` on the routed database. The global router
-keeps the existing routes there, so the last model gives the routed lengths
-at the layer values (``_034531_``: 0.1470 pF against 0.1469 pF from the
-script's own sum), which is how the repair after global route sees a
-detour that the router keeps. The path's nets, and the cells removed since,
+estimates after ``global_route`` on the routed database. There
+``global_route`` printed no report, and the estimates equal the routed
+lengths at the layer values (``_034531_``: 0.1470 pF against 0.1469 pF from
+the script's own sum). The last model therefore shows a detour that routing
+keeps as the repair after global route sees it. The path's nets, and the cells removed since,
 were followed back through ``base/3_place.odb``, ``base/4_cts.odb`` and
 ``base/5_1_grt.odb``.
 

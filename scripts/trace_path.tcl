@@ -170,9 +170,9 @@ foreach stage $estimated_stages {
 puts [format "trace: same path %.3f ns on placement estimates" [dict get $again slack]]
 
 # Time the routes at the layer values
-# On a routed database the global router keeps the existing routes, so these
-# estimates give the routed lengths at flow/layer_rc.tcl's values per layer,
-# as the repair after global route sees a detour that the router keeps.
+# On a routed database these estimates matched the routed lengths at
+# flow/layer_rc.tcl's values (run trace_interp_b), so they show a detour that
+# routing keeps as the repair after global route sees it.
 source $root/flow/layers.tcl
 global_route
 estimate_parasitics -global_routing
