@@ -6,10 +6,10 @@ SIGNOFF ?= signoff
 SBY ?= sby
 CONFIG := signoff/ofdr_chip.toml
 
-.PHONY: prerequisites spare-table help cases unit bench mutants irq-proof four-state gating-share picture signoff-early check-floorplan ci signoff finish-gds clock-tree-report
+.PHONY: prerequisites grid-current decap-amount spare-table help cases unit bench mutants irq-proof four-state gating-share picture signoff-early check-floorplan ci signoff finish-gds clock-tree-report
 
 help:
-	@echo "targets: prerequisites cases unit bench mutants irq-proof synth floorplan place cts clock-tree-report signoff-early check-floorplan ci signoff spare-table handoff check-views compare-models"
+	@echo "targets: prerequisites cases unit bench mutants irq-proof synth floorplan place cts clock-tree-report signoff-early check-floorplan ci signoff grid-current decap-amount spare-table handoff check-views compare-models"
 
 # Regenerate the bench's vectors from the model
 cases:
@@ -66,6 +66,15 @@ picture: place
 # seconds before its first stage
 prerequisites:
 	$(PYTHON) scripts/prerequisites.py
+
+# Grid current density at full load, from the sign-off run's grid analysis
+grid-current:
+	$(PYTHON) scripts/grid_current.py $(FLOW_WORK)/signoff_all/signoff/ir $(ECO_RESULTS)/6_final.odb \
+	  --temperature 105 --report $(FLOW_WORK)/signoff_all/grid_current.rst
+
+# Decap count and capacitance of the repaired layout
+decap-amount:
+	$(PYTHON) scripts/decap_amount.py $(ECO_RESULTS)/6_final.odb
 
 # Spare clusters of the repaired layout, for a metal-only change
 spare-table:

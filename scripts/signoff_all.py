@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import time
@@ -30,7 +31,20 @@ def steps(flow, out):
                     "--png", str(out / "ir_map.png")]),
         ("pad_map", [python, "scripts/pad_map.py", str(final_odb), "--png", str(out / "pad_map.png")]),
         ("check_floorplan", [python, "scripts/check_floorplan.py", str(results / "base/3_place.odb")]),
-    ]
+        # The kit rates current density at 105 C only, so the check runs there
+        # and its report states 125 C as unchecked
+        ("grid_current", [python, "scripts/grid_current.py", str(out / "signoff/ir"), str(final_odb),
+                          "--temperature", "105", "--report", str(out / "grid_current.rst")]),
+    ] + ([("decap_amount", [python, "scripts/decap_amount.py", str(final_odb)])] if tapeout_cells() else [])
+
+
+def tapeout_cells():
+    """Whether the flow adds spare and decap cells, from the environment or flow/config.mk."""
+    value = os.environ.get("TAPEOUT_CELLS")
+    if value is None:
+        match = re.search(r"^export TAPEOUT_CELLS \?= *(\S+)", (ROOT / "flow/config.mk").read_text(), re.M)
+        value = match[1] if match else "0"
+    return value.strip() == "1"
 
 
 def verdict(log):
@@ -48,6 +62,8 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     rows = []
+    if not tapeout_cells():
+        print("signoff_all: decap_amount left out, since TAPEOUT_CELLS is off and the layout has no decaps")
     for name, command in steps(args.flow, Path(os.path.abspath(args.out))):
         if args.only and name not in args.only:
             continue

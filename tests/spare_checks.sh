@@ -67,17 +67,29 @@ expect_fail "placement check on a stray flop" "timing setup:.*u_core.stray_flop"
   env ECO_CORNER=slow PROJECT_ROOT="$PWD" FLOW_DIR="$PWD/flow" REPORTS_DIR="$work" \
   openroad -exit -no_init "$work/check_placed.tcl"
 
-# A cluster that lost a cell, and one gate without its dont_touch mark
-mutate short_cluster 'odb::dbInst_destroy [$block findInst spare_c1_r1_xor2]'
+# A cluster that lost a cell, and a gate without its dont_touch mark
+mutate short_cluster 'set inst [$block findInst spare_c1_r1_xor2]
+$inst setDoNotTouch 0
+[$block findNet spare_c1_r1_low] setDoNotTouch 0
+odb::dbInst_destroy $inst'
 expect_fail "floorplan check on a short cluster" "MISS every spare cluster holds the kit" \
   env TAPEOUT_CELLS=1 python3 scripts/check_floorplan.py "$work/short_cluster.odb"
-mutate touchable 'odb::dbInst_destroy [$block findInst spare_c1_r1_xor2]
-[$block findInst spare_c2_r2_nand2] setDoNotTouch 0'
-expect_fail "floorplan check on a gate without dont_touch" "dont_touch 0" \
+mutate touchable '[$block findInst spare_c2_r2_nand2] setDoNotTouch 0'
+expect_fail "floorplan check on a gate without dont_touch" "dont_touch False" \
   env TAPEOUT_CELLS=1 python3 scripts/check_floorplan.py "$work/touchable.odb"
 
-# A cluster short of its spread: the clusters of one grid column removed
-mutate sparse 'foreach inst [$block getInsts] { if {[string match spare_c4_* [$inst getName]]} { odb::dbInst_destroy $inst } }'
+# A grid column of clusters removed
+mutate sparse 'foreach inst [$block getInsts] {
+  if {[string match spare_c4_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}'
 expect_fail "floorplan check with a column of clusters missing" "MISS every point of the cell area within" \
   env TAPEOUT_CELLS=1 python3 scripts/check_floorplan.py "$work/sparse.odb"
 
