@@ -487,7 +487,9 @@ def main():
              f"in ``{args.ir}``, checked at {args.temperature:.0f} C.",
              f"The limits are those of the {SPEC_TITLE}, and the technology LEF is compared with them.",
              "Each wire segment is divided by the narrowest metal width along it. Each via carries the solver branches "
-             f"within {VIA_REACH_UM:.0f} um, spread evenly over its cuts.", ""]
+             f"within {VIA_REACH_UM:.0f} um, spread evenly over its cuts.",
+             f"The kit gives no current-density limit above {SPEC_CELSIUS:.0f} C, so the grid at the 125 C of the "
+             "slow corner is unchecked.", ""]
     lines += table(LIMIT_HEADINGS, limit_rows) + [""]
     misses, unchecked, checked = [], [], 0
     for net_name, (items, pad_rows, total, expected) in results.items():
