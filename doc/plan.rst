@@ -406,6 +406,100 @@ The 1,024-sample figure comes from the earlier partial run. Its sweeps were
 half as long as those of full load, and the front-end clock ran 60.6% of its
 window (run ``make_signoff2``).
 
+Spare cells, decoupling capacitance and grid current
+----------------------------------------------------
+
+From release 1.3 on, the layout carries spare cells for a later metal-only
+change and decap cells on the core supply, and the grid's current density is
+checked against the kit's limits. The RTL, the outline, the macros and the
+pads are those of release 1.2. ``TAPEOUT_CELLS`` in the flow settings turns
+both kinds of cell on (1) or off (0, the layout of release 1.2).
+
+Spare cells stand in clusters of one kit, 13 cells in two rows. The kit is
+listed below, and every input is tied to the cluster's own tie-low cell,
+every output is left open, and the tie-high cell is there as a source of 1
+for the change.
+
+.. table:: Spare cluster kit
+
+   ==============  ===================  =====
+   Cell            Master               Count
+   ==============  ===================  =====
+   ``inv0/inv1``   ``sg13g2_inv_1/4``   2
+   ``buf0/buf1``   ``sg13g2_buf_1/4``   2
+   ``nand2``       ``sg13g2_nand2_1``   1
+   ``nor2``        ``sg13g2_nor2_1``    1
+   ``and2``        ``sg13g2_and2_1``    1
+   ``or2``         ``sg13g2_or2_1``     1
+   ``xor2``        ``sg13g2_xor2_1``    1
+   ``mux2``        ``sg13g2_mux2_1``    1
+   ``dff``         ``sg13g2_sdfrbp_1``  1
+   ``tiehi``       ``sg13g2_tiehi``     1
+   ``tielo``       ``sg13g2_tielo``     1
+   ==============  ===================  =====
+
+The clusters stand on a 150 um grid centred on the core (10 columns of 14
+points), so that no point of the core lies more than 106 um from a grid
+point. A point whose cluster would fall in a macro halo, a channel or a soft
+blockage moves to the nearest free spot within 75 um, or is dropped. Any part
+of the standard-cell area still over 108 um from a cluster then gets a
+cluster of its own, which happens beside the macros. Each cluster is named
+``spare_cC_rR`` by its grid point, or ``spare_gN`` where it was added, and
+each cell ``<cluster>_<cell>``. The clusters are added after global placement
+and held FIRM on the site grid, because legalization otherwise shifts them by
+a few microns and opens the spread past 110 um. The gates and tie nets are
+dont_touch. The flip-flop is not, since a dont_touch flip-flop stops the tree
+builder. Its clock, reset and scan pins are tied low, and it stays outside
+the scan chains. With the macros of this floorplan, the grid keeps 108
+clusters and adds 2, so 110 clusters of 1,430 cells (about 3% of the
+logic cells), against an estimate of about 92 that dropped the points beside the
+macros. The farthest point of the cell area lies 108.1 um from a cluster
+(placement of run ``make_r13c``).
+
+Every check of the project's own that walks flip-flops or endpoints knows the
+spares by name (``spare_*``). The placement and placed-timing checks count
+the spares' tied clock and data pins apart from their findings. The scan
+stitcher and the scan checks neither stitch a spare nor count it missing from
+a chain. The gating share counts the 110 spare flip-flops as ungated, and a
+tied clock outside the spares fails it. The floorplan check holds the kit of
+every cluster, 80 to 120 clusters, the ties and open outputs, the keep-outs
+and the 110 um spread. The sign-off configuration has no allowance entry for
+the spares, since none of its checks reports them.
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill every gap of four
+sites or more before detailed routing, because decaps placed after routing
+break the Metal1 spacing rule (M1.b). Stripes 12 um wide every 36 um are then
+freed again, so that every region keeps a third of its free sites for the
+repair rounds, which changed 2,718 cells in release 1.2, and for the
+antenna diodes. The decaps are LOCKED, because the rounds begin with
+``remove_fillers``, which takes every unlocked CORE SPACER cell, and their
+refill puts back filler cells only.
+
+The decaps' capacitance is estimated from their thin-oxide gate area times the
+oxide capacitance. The cells' layouts give 2.00 um2 of gate over n-well and
+0.84 um2 over p-well for ``sg13g2_decap_8``, and half that for
+``sg13g2_decap_4``. The process specification gives oxide thicknesses of
+2.45 and 2.65 nm (SG13G2 Process Specification, section 2.16), so 14.09 and
+13.03 fF/um2, or 39.1 fF for a ``sg13g2_decap_8``. The estimate leaves out
+overlap, junction and wire capacitance and takes the gates in inversion. The
+capacitance switched in one cycle at full load on the core supply is
+64.3 mW / (1.2 V squared x 100 MHz) = 0.45 nF, from sign-off's core load of
+release 1.2. The pads draw the rest of its 119 mW from the I/O supply. The
+decap amount is the stripes' share of the free sites rather than a target
+capacitance, and it is measured on the signed-off database (``make
+decap-amount``).
+
+The grid's current density at full-load power comes from sign-off's static
+grid analysis, which gives the current of every grid segment and via.
+``make grid-current`` divides each segment's current by its width and each
+via's by its cuts, and compares the worst of each layer with the kit's
+limits. The kit gives them for 11 years at 105 C only (SG13G2 Process
+Specification, section 2.15), and the technology LEF carries the same values.
+No limit is given at the 125 C of the slow corner, so the grid is checked at
+105 C and stated as unchecked at 125 C. The kit gives no current rating for
+its supply pads, so each core supply pad's current is reported and left
+unchecked.
+
 Test
 ----
 
