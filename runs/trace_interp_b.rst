@@ -138,6 +138,41 @@ The repair rounds on the routed database closed the path. In the
 signed-off database ``u_interp_b`` has +0.130 ns at the slow corner, the
 design's worst setup slack (run ``compare_base_adopt2``).
 
+Release 1.3
+-----------
+
+The miss recurs on release 1.3's routed flow database (run ``make_r13c``,
+``base/6_final.odb``, timed on its own slow extraction at 1.12 times nominal),
+but smaller: ``part_low[22]`` has -0.009 ns, against +2.739 ns on placement
+estimates and +0.432 ns on the routes at the layer values. The path now
+starts at ``u_interp_b.sub[2][7]`` and crosses the row of ``u_align_ram`` on
+five nets again:
+
+.. table:: The five detoured nets of release 1.3 (lengths in um, capacitance in pF, delays in ns)
+
+   ==========================================  ======  ======  ==========================  =====  =====  =====  =====  =====
+   Net (driver)                                HPWL    Routed  By layer (Metal2, 3, 4, 5)  Cap x  Cap e  Cap l  Drv x  Drv e
+   ==========================================  ======  ======  ==========================  =====  =====  =====  =====  =====
+   ``operand[13]`` (sdfrbpq_1)                 219.5   771.2   28, 308, 158, 277           0.196  0.038  0.128  \-     \-
+   ``net14140`` (buf_1)                        229.0   868.9   31, 335, 195, 307           0.148  0.041  0.143  0.932  0.472
+   ``net22041`` (buf_8, added at global route)  199.6   762.6   7, 14, 182, 560             0.173  0.035  0.135  0.245  0.190
+   ``_016037_`` (a21oi_2)                      186.0   771.0   155, 156, 38, 422           0.148  0.032  0.128  0.610  0.227
+   ``_034531_`` (xnor2_1)                      276.0   889.8   2, 367, 214, 306            0.153  0.048  0.148  1.554  0.574
+   ==========================================  ======  ======  ==========================  =====  =====  =====  =====  =====
+
+The repair after global route opened at -3.163 ns on ``part_low[23]`` and
+stopped at +0.033 ns, short of its 0.2 ns margin (RSZ-0062), after 9 sizings,
+3 buffers and 5 pin swaps. Detailed routing kept the detours, and the
+0.44 ns between the routes at the layer values and the extraction is again
+capacitance per micron that the layer values leave out, most of it the slow
+corner's factor of 1.12.
+
+Trial ``rc_corner`` (runs/rc_corner.rst) takes that factor into the layer
+values at each corner. On release 1.3's own clock tree database it routed
+``part_low[22]`` at +1.00 ns and the worst ``adc_clk`` end point at
++0.73 ns, against -0.009 ns without it. It is not in release 1.3, whose
+clean run had passed the route before the trace.
+
 Not checked
 -----------
 
