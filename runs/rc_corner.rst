@@ -8,12 +8,12 @@ capacitance, so the repair judged long nets about 12% light at the corner it
 repairs. In releases 1.2 and 1.3 that left ``u_interp_b``'s nets round
 ``u_align_ram`` short of setup once routed (runs/trace_interp_b.rst).
 
-Trial ``rc_corner`` (commit 3e0f22b on branch ``rc-corner``) sets the layer
+Trial ``rc_corner`` (``flow/trials/rc_corner/layer_rc.tcl``) sets the layer
 values per corner, 1.12 times the fit at the slow corner and 0.88 times at
 the fast one, and nothing else. It ran the global route and detailed route
 steps on run ``make_r13c``'s clock tree database (``4_cts.odb``) on 4
-threads, beside that run. Both routed databases were then extracted at the
-slow corner (``flow/extract.tcl``, 1.12 times nominal) and timed in
+threads, beside that run (``flow/trials/rc_corner/route_trial.sh``). Both
+routed databases were then extracted at the slow corner (``flow/extract.tcl``, 1.12 times nominal) and timed in
 functional mode at the slow corner.
 
 .. table:: Routed flow databases before the repair rounds (slow corner, func)
@@ -39,6 +39,6 @@ rounds in both, and read alike.
 
 The change is not in release 1.3. Its clean run, ``make_r13c``, had passed
 the route when the trace found the cause, and a second clean run takes
-three and a half hours. It stays on its branch for the next release, where
+three and a half hours. It stays under ``flow/trials/rc_corner`` for the next release, where
 it needs its own clean run: the repair rounds, hold and the electrical
 checks were not run on it.

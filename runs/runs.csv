@@ -76,5 +76,5 @@ model_compare_adopt2,make_adopt2's hand-off views (release 1.2; commit 93bfc1c s
 trace_interp_b,make_adopt2's routed flow database before the repair rounds (base/6_final.odb) with round slow_func's SPEF; scripts/trace_path.tcl (3 threads),worst path sub[2][3] to part_low[22]: -1.164 ns extracted against +3.878 ns on placement estimates; five nets routed 3.3 to 4.1 times their half-perimeter round u_align_ram,-1.164 (slow func; part_low[*] only),not measured,not timed,not measured,not measured,3166275,not measured,trace_interp_b.rst
 compare_self_adopt2,make_adopt2's signed-off database and sign-off SPEF on both sides; scripts/compare_paths.py (3 sessions at once),every difference +0.000 in 3 modes and 3 corners; func slow setup +0.130 and fast hold +0.026 as at sign-off,+0.130 (func slow),not measured,+0.026 (func fast),not measured,not measured,3166275,not measured,compare_paths.rst
 compare_base_adopt2,make_adopt2's routed flow database (base/6_final.odb; flow SPEF) against its signed-off database (sign-off SPEF); scripts/compare_paths.py (3 sessions at once),func slow setup -1.164 to +0.130 ns; shift slow hold -1.436 to +0.251 ns,-1.164 (base) +0.130 (signed off),not measured,-1.436 (base shift slow) +0.026 (signed off),not measured,not measured,3166275,not measured,compare_paths.rst
-rc_corner,make_r13c's clock tree database (release 1.3 candidate) with layer values scaled to the corner (slow 1.12; fast 0.88; commit 3e0f22b); global and detailed route on 4 threads,routed flow database: adc_clk worst +0.73 ns (part_low[22] +1.00) against -0.009 in make_r13c; out_clk -0.22; not in release 1.3,+0.73 (routed; slow extraction),not measured,not timed,not measured,0 (router),3166275,not measured,rc_corner.rst
+rc_corner,make_r13c's clock tree database (release 1.3 candidate) with layer values scaled to the corner (slow 1.12; fast 0.88; flow/trials/rc_corner); global and detailed route on 4 threads,routed flow database: adc_clk worst +0.73 ns (part_low[22] +1.00) against -0.009 in make_r13c; out_clk -0.22; not in release 1.3,+0.73 (routed; slow extraction),not measured,not timed,not measured,0 (router),3166275,not measured,rc_corner.rst
 trace_interp_b_r13,make_r13c's routed flow database (base/6_final.odb) with its own slow extraction; scripts/trace_path.tcl (3 threads),worst path sub[2][7] to part_low[22]: -0.009 ns extracted against +2.739 on placement estimates and +0.432 on the routes at the layer values; five nets routed round u_align_ram again,-0.009 (slow func; part_low[*] only),not measured,not timed,not measured,not measured,3166275,not measured,trace_interp_b.rst
