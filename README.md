@@ -156,10 +156,19 @@ stand:
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off: only SIGNOFF
-PASS counts as signed off. It also uses Verilator, Icarus Verilog, Yosys,
-OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout with its Python
-module (`$PYTHON_EXE`), Python 3 with matplotlib for the IR and pad maps, and
-the IHP SG13G2 kit in `$PDK_ROOT`.
+PASS counts as signed off. It also uses Verilator, Icarus Verilog, Yosys
+with `read_slang`, OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA,
+Magic, Netgen, KLayout with its Python module (`$PYTHON_EXE`), Python 3 with
+NumPy and matplotlib (`$PYTHON`, for the IR and pad maps), and the IHP SG13G2
+kit in `$PDK_ROOT`.
+
+`make signoff` checks all of these first (`make prerequisites`, a few
+seconds), with 20 GB free under `build/`, and stops before the flow starts if
+one is missing. The Python modules install with
+
+    python3 -m pip install numpy matplotlib
+
+where `python3` is the interpreter that `$PYTHON` names (default `python3`).
 
 ## Use
 
@@ -167,7 +176,9 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | --- | --- |
 | `make ci` | the test command, step by step with a summary: lock, design, bench, coverage and mutants; unit tests; the irq proof; the four-state simulation; synthesis and placement with the floorplan and clock-gating checks; the early sign-off run |
 | `make signoff` | from a clean checkout: flow to GDS, the nine ECO rounds, seal ring and fill, the full sign-off run and the project's own scripts, with a summary in `build/flow/signoff_all/summary.txt` |
+| `make prerequisites` | the tools, Python modules, kit views and disk space that `make signoff` needs |
 | `make gds`, `make eco`, `make finish-gds` | the stages of `make signoff` one at a time |
+| `make grid-current`, `make decap-amount`, `make spare-table` | the grid's current density against the kit's limits, the decap count and capacitance, and the spare cell table, on the database of `make signoff` |
 | `make handoff`, `make check-views` | GDS, LEF, Liberty and SPEF of each corner, netlist and SDC in `build/flow/handoff`, and their read-back in KLayout, OpenROAD and OpenSTA |
 | `make compare-models` | each corner's Liberty model timed in a one-instance wrapper against the flat netlist and SPEF, port by port (within 0.05 ns, without the derates) |
 | `signoff run signoff/ofdr_chip.toml -D flow=build/flow --release` | the release bars on the database of `make signoff` |
