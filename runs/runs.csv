@@ -78,3 +78,9 @@ compare_self_adopt2,make_adopt2's signed-off database and sign-off SPEF on both 
 compare_base_adopt2,make_adopt2's routed flow database (base/6_final.odb; flow SPEF) against its signed-off database (sign-off SPEF); scripts/compare_paths.py (3 sessions at once),func slow setup -1.164 to +0.130 ns; shift slow hold -1.436 to +0.251 ns,-1.164 (base) +0.130 (signed off),not measured,-1.436 (base shift slow) +0.026 (signed off),not measured,not measured,3166275,not measured,compare_paths.rst
 rc_corner,make_r13c's clock tree database (release 1.3 candidate) with layer values scaled to the corner (slow 1.12; fast 0.88; flow/trials/rc_corner); global and detailed route on 4 threads,routed flow database: adc_clk worst +0.73 ns (part_low[22] +1.00) against -0.009 in make_r13c; out_clk -0.22; not in release 1.3,+0.73 (routed; slow extraction),not measured,not timed,not measured,0 (router),3166275,not measured,rc_corner.rst
 trace_interp_b_r13,make_r13c's routed flow database (base/6_final.odb) with its own slow extraction; scripts/trace_path.tcl (3 threads),worst path sub[2][7] to part_low[22]: -0.009 ns extracted against +2.739 on placement estimates and +0.432 on the routes at the layer values; five nets routed round u_align_ram again,-0.009 (slow func; part_low[*] only),not measured,not timed,not measured,not measured,3166275,not measured,trace_interp_b.rst
+make_r13,release 1.3 candidate: spares and decaps on (commit 7620568),make signoff from a clean checkout on 8 threads: stopped by the placement check (2640 spare supply pins on no net as global_connect skips dont_touch cells),not timed,not timed,not timed,not measured,not routed,3166275,not measured,make_r13.rst
+make_r13b,release 1.3 candidate with the spares' supplies joined (commit e89dbf7),make signoff from a clean checkout on 8 threads: stopped on purpose in the clock tree step once a placement of the same commit read the spare spread at 110.0 um,not timed,not timed,not timed,not measured,not routed,3166275,not measured,make_r13.rst
+spare_checks,CI placement of commit 2a38696 (spares FIRM); tests/spare_checks.sh,floorplan check passes as placed (108.1 um); seven bad inputs each fail their check (stray flop in floorplan; gating; scan shift and placement checks; short cluster; gate without dont_touch; a column of clusters removed),not timed,not timed,not timed,not measured,not routed,3166275,not measured,make_r13.rst
+grid_current_adopt2,make_adopt2's signed-off database and sign-off grid analysis (release 1.2); scripts/grid_current.py at 105 C,PASS: worst Metal1 0.177 mA/um of 1 (VDD); Metal5 0.201 of 2; vias at most 0.047 of their limit; 125 C and pad ratings unchecked (none in the kit),not timed,not timed,not timed,not measured,not measured,3166275,not measured,make_r13.rst
+ci14,CI of commit 4ecf371 (clean clone; empty HOME; spares and decaps on in placement),ci: 7 of 7 steps passed (floorplan check and gating share 95.0% with the spares),not timed,not timed,not timed,not measured,not routed,3166275,not measured,make_r13.rst
+early13,make_r13c's routed flow database before the repair rounds (base/6_final.odb) and its finished GDS; signoff run --only on 4 threads,structure; equiv; rtl; placement; grid; antenna; drc and lvs passed with the spares and decaps; routing failed top_layer on the port pins that the repair rounds move to Metal5 (as in every flow database),-0.19 (routed; out_clk group),not measured,not timed,not measured,0 (signoff drc),3166275,933100 (signoff cell area),make_r13.rst

@@ -8,8 +8,7 @@ optical-frequency grid with Farrow interpolators. Resampled pairs leave on a
 16-bit bus with a forwarded clock. The chip is built flat in IHP SG13G2 with
 79 pads and seven SRAM macros, on a die of 2,240 x 2,840 um.
 
-**Sign-off: SIGNOFF PASS. Release 1.2: design and flow of commit b0f753a;
-tag `v1.2` marks the commit that adds this run's records to it.**
+**Sign-off: SIGNOFF PASS. Release 1.2: design and flow of commit b0f753a.**
 Run `make_adopt2` (runs/make_adopt.rst) is `make signoff` from a clean
 checkout of commit b0f753a with an empty `HOME`, on 8 threads, run once from
 start to end: it printed `SIGNOFF PASS ofdr_chip: 28 passed; not applicable:
@@ -18,15 +17,31 @@ project's own scripts passed on its database. In the same clone,
 `signoff run --release` printed `SIGNOFF PASS ofdr_chip: 29 passed`, and the
 hand-off views were written and read back; run `model_compare_adopt2` then
 compared their timing models with flat timing.
-Against release 1.1
-(run `make_converge`, commit 2cd1899, tag `v1.1`), the bank block stands
-60 um west of the core's east edge with a wire channel east of it, the root
-clock gates are held firm through placement, and the clock tree step caps
-every clock net at eight loads (runs/make_adopt.rst,
-runs/flow_convergence.rst). The commits after b0f753a change documents and
-records, and add the model comparison `scripts/compare_models.py` and its
-`make compare-models` target, which `make signoff` does not run. So
-`make signoff` of the final commit is run `make_adopt2`.
+
+**Release 1.3 is not signed off.** It adds spare cells, locked decaps and a
+check of the grid's current density to the layout of release 1.2 (doc/plan.rst,
+Spare cells, decoupling capacitance and grid current). Its candidate run,
+`make_r13c` (`make signoff` from a clean checkout of commit 2137500, which
+turns `TAPEOUT_CELLS` on), printed `SIGNOFF FAIL ofdr_chip (not signed off):
+27 passed; failed: electrical`: two SRAM inputs over their slew limit
+(0.623 and 0.609 ns against 0.595) and one SRAM output over its load limit
+(66.0 against 64 fF) at the slow corner. Everything else passed, setup and
+hold with more room than release 1.2 at the slow corner (runs/make_r13.rst).
+So `TAPEOUT_CELLS` stays 0 on the main line, and `make signoff` still builds
+the layout of release 1.2. The spare, decap and grid-current steps, and the
+checks that know the spares, run in CI's placement and with
+`make signoff TAPEOUT_CELLS=1`.
+
+| Release | Design and flow | Run | Sign-off | What changed |
+| --- | --- | --- | --- | --- |
+| 1.0 | commit 0987851 | `make_release3` | SIGNOFF PASS, 28 passed; release bars 29 passed | first release |
+| 1.1 | commit 2cd1899 | `make_converge` | SIGNOFF PASS; release bars 29 passed | repair after global route on layer values fitted to the extraction |
+| 1.2 | commit b0f753a | `make_adopt2` | SIGNOFF PASS, 28 passed; release bars 29 passed | wire channel east of the bank block, firm root gates, clock fanout cap |
+| 1.3 candidate | commit 2137500 (branch `release-1.3`, not on the main line) | `make_r13c` | SIGNOFF FAIL, 27 passed; electrical: three SRAM pins at the slow corner | spare cells, locked decaps, grid current check |
+
+The records of each release follow its design commit on the main line.
+`make signoff` on a later commit builds the layout of release 1.2, the newest
+signed-off release in the table.
 
 <img src="runs/routed.png" width="360" alt="routed ofdr_chip">
 
