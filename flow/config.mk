@@ -53,8 +53,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_supplies.tcl
 # Spare and decap cells
 # With TAPEOUT_CELLS = 1, flow/spares.tcl adds the spare clusters after
 # global placement and flow/decap.tcl the locked decaps before detailed
-# routing. With 0, the flow builds the layout of release 1.2.
-export TAPEOUT_CELLS ?= 0
+# routing, as in release 1.3. With 0, the flow builds the layout of release 1.2.
+export TAPEOUT_CELLS ?= 1
 
 # Placement
 export PLACE_DENSITY = 0.60
