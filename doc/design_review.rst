@@ -147,21 +147,22 @@ checked against the flow's files before the plan was changed.
    ===  ===================================================  ========  ==================================================  ===================================================
    No.  Failing case                                         Severity  Fix                                                 Covered by
    ===  ===================================================  ========  ==================================================  ===================================================
-   18   A spare flip-flop with its clock tied low reads as   high      The placement and placed-timing checks count        CI placement with the spares in (run ``ci14``);
-        an unclocked register, and its data pins as                    findings on ``spare_*`` apart and fail on any       ``tests/spare_checks.sh``: the placement check
-        unconstrained endpoints, in the placement check's              other                                               fails on a spare flip-flop renamed out of the
-        ``check_setup``, which stops the flow                                                                              spares (run ``spare_checks``)
+   18   A spare flip-flop with its clock tied low reads as   high      The placement and placed-timing checks count        CI placement with the spares in (run ``ci14``,
+        an unclocked register, and its data pins as                    findings on ``spare_*`` apart and fail on any       110 findings on spares left out);
+        unconstrained endpoints, in the placement check's              other                                               ``tests/spare_checks.sh``: the placement check
+        ``check_setup``, which stops the flow                                                                              fails on a spare flip-flop renamed out of the
+                                                                                                                           spares (run ``spare_checks``)
    19   The scan stitcher takes every scan flip-flop, the    high      The stitcher, the scan shift simulation and the     scan shift through the eight chains and the
         spares too, so a chain shifts a constant and the               floorplan check leave out ``spare_*`` by name;      floorplan check on run ``make_r13c``'s database;
         floorplan check's scan-enable item fails; skipped              the floorplan check also holds the spares' tied     ``tests/spare_checks.sh``: both fail on a stray
         in the stitcher alone, both scan checks count                  scan pins                                           flip-flop (run ``spare_checks``)
         them missing
-   20   An allowance entry naming ``spare_*`` matches no     high      No allowance entry unless a sign-off check          the structure check of run ``make_r13c``
-        finding of the structure check, and a name that                reports the spares
+   20   An allowance entry naming ``spare_*`` matches no     high      No allowance entry unless a sign-off check          the structure check of run ``make_r13c`` passed
+        finding of the structure check, and a name that                reports the spares                                  (6 of 6 items) with no entry for the spares
         matches nothing fails
    21   The repair rounds begin with ``remove_fillers``,     high      Decaps are LOCKED when inserted, and their amount   ``make decap-amount`` on ``eco/6_final.odb`` of
-        which takes every unlocked CORE SPACER cell, the               is measured on the signed-off database              run ``make_r13c``
-        decaps too, and refill with filler cells only
+        which takes every unlocked CORE SPACER cell, the               is measured on the signed-off database              run ``make_r13c``: all 63,396 decaps placed
+        decaps too, and refill with filler cells only                                                                      before routing are there and LOCKED
    22   The switched capacitance (0.8 nF) took the whole     medium    Figures corrected in the plan: 0.45 nF from the     the plan's derivation (Spare cells, decoupling
         119 mW, pads included, and the spare count (1%)                core's 64.3 mW; the measured 110 clusters of        capacitance and grid current)
         and spread were estimated low                                  1,430 cells, 108.1 um at most from any point

@@ -409,11 +409,12 @@ window (run ``make_signoff2``).
 Spare cells, decoupling capacitance and grid current
 ----------------------------------------------------
 
-From release 1.3 on, the layout carries spare cells for a later metal-only
-change and decap cells on the core supply, and the grid's current density is
-checked against the kit's limits. The RTL, the outline, the macros and the
-pads are those of release 1.2. ``TAPEOUT_CELLS`` in the flow settings turns
-both kinds of cell on (1) or off (0, the layout of release 1.2).
+Release 1.3 adds spare cells for a later metal-only change and decap cells
+on the core supply to the layout, and checks the grid's current density
+against the kit's limits. The RTL, the outline, the macros and the pads are
+those of release 1.2. ``TAPEOUT_CELLS`` in the flow settings turns both kinds
+of cell on (1) or off (0, the layout of release 1.2). It stays 0 on the main
+line until a clean run with it on passes sign-off.
 
 Spare cells stand in clusters of one kit, 13 cells in two rows. The kit is
 listed below, and every input is tied to the cluster's own tie-low cell,

@@ -37,7 +37,7 @@ checks that know the spares, run in CI's placement and with
 | 1.0 | commit 0987851 | `make_release3` | SIGNOFF PASS, 28 passed; release bars 29 passed | first release |
 | 1.1 | commit 2cd1899 | `make_converge` | SIGNOFF PASS; release bars 29 passed | repair after global route on layer values fitted to the extraction |
 | 1.2 | commit b0f753a | `make_adopt2` | SIGNOFF PASS, 28 passed; release bars 29 passed | wire channel east of the bank block, firm root gates, clock fanout cap |
-| 1.3 candidate | commit 2137500 (branch `release-1.3`, not on the main line) | `make_r13c` | SIGNOFF FAIL, 27 passed; electrical: three SRAM pins at the slow corner | spare cells, locked decaps, grid current check |
+| 1.3 candidate | commit 2137500, in the main line's history through merge 43ce149; its flow is the main line's with `TAPEOUT_CELLS=1` | `make_r13c` | SIGNOFF FAIL, 27 passed; electrical: three SRAM pins at the slow corner | spare cells, locked decaps, grid current check |
 
 The records of each release follow its design commit on the main line.
 `make signoff` on a later commit builds the layout of release 1.2, the newest
@@ -88,25 +88,50 @@ doc/integration.rst.
 
 ## Open items
 
-Nothing is open at sign-off; `signoff/pending` is empty. These weaknesses
-stand:
+Nothing is open at sign-off of release 1.2; `signoff/pending` is empty.
+These weaknesses stand:
 
-- The ECO still runs nine rounds (1 h 54 min on 8 threads in run
-  `make_adopt2`, beside another run; 2 h 20 min alone in run
-  `make_converge`). Three changes went at the cause of the long-net misses:
-  the repair after global route on layer values fitted to the extraction
-  (release 1.1: setup at the first round's start from -5.24 to -0.38 ns),
-  the wire channel east of the bank block (release 1.2: nets over 1,000 um
-  longer than their half-perimeter from 32 to 2, wire from 2.57 to 2.44 m),
-  and hold repaired to the rounds' margin at the clock tree (trial `hm10`,
-  not adopted: it took the slow corner's hold work out of the rounds but not
-  the fast corner's). The rounds still fix classes: the fast corner's hold
-  (921 cells in `fast_func` of run `make_adopt2`), the port clocks and the
-  SRAM inputs; and release 1.2's routed flow database starts them with a
-  setup miss of -1.164 ns on one interpolator path that placement read at
-  +2.7 ns, not traced (runs/make_adopt.rst, runs/flow_convergence.rst).
+- Release 1.3 (spare cells, decaps, grid current) is not signed off. Its
+  candidate run `make_r13c` failed the electrical check on two SRAM input
+  slews (`bank_ram2` `A_ADDR[6]` 0.623 ns, `bank_ram3` `A_DIN[13]` 0.609 ns,
+  limit 0.595) and one SRAM output load (`hist_ram` `B_DOUT[10]` 66.0 fF,
+  limit 64) at the slow corner. The last slow round had read all three
+  inside its margins, so the margins did not bound the round's estimate
+  error, as the next item warns. A second extraction inside that round, or a
+  round after `fast_fix` that checks the SRAM pins on a fresh extraction,
+  would fix it at the cause. It needs a new clean run of about five hours,
+  since the repair rounds took 3 h 55 min with the decaps in (1 h 53 min in
+  release 1.2) and changed 5,230 cells against 2,718 (runs/make_r13.rst).
+  Only this one attempt at release 1.3 was run.
+- The ECO still runs nine rounds. Three changes went at the cause of the
+  long-net misses: the repair after global route on layer values fitted to
+  the extraction (release 1.1: setup at the first round's start from -5.24
+  to -0.38 ns), the wire channel east of the bank block (release 1.2: nets
+  over 1,000 um longer than their half-perimeter from 32 to 2, wire from
+  2.57 to 2.44 m), and hold repaired to the rounds' margin at the clock tree
+  (trial `hm10`, not adopted). The rounds still fix classes: the fast
+  corner's hold, the port clocks and the SRAM inputs.
+- Release 1.2's routed flow database started the rounds with a setup miss
+  of -1.164 ns in `u_interp_b`. Run `trace_interp_b` traced it to five nets
+  routed 3.3 to 4.1 times their half-perimeter round `u_align_ram`, which
+  placement estimates cannot see, and to capacitance per micron that the
+  repair after global route underestimates, since its layer values are
+  nominal and the slow corner takes 1.12 times nominal. It recurs on the
+  release 1.3 candidate at -0.009 ns. Trial `rc_corner` scales the layer
+  values to the corner and routes the path at +1.00 ns (runs/rc_corner.rst,
+  `flow/trials/rc_corner`); it is not in any release and has not been
+  through the repair rounds.
+- The grid's current density is checked against the kit's limits at 105 C
+  (worst part 18% on release 1.2, 23% on the 1.3 candidate), the only limits
+  the kit gives. At 125 C it is unchecked, and the supply pads' currents
+  (up to 25 mA) are unchecked, since the kit gives no pad rating.
 - Release 1.2 meets setup and hold with about half the room of release 1.1
-  (+0.130 against +0.249 ns, +0.026 against +0.053 ns).
+  (+0.130 against +0.249 ns, +0.026 against +0.053 ns). The paths of
+  release 1.1 cannot be compared, since its database was not kept. Against
+  the release 1.3 candidate, `scripts/compare_paths.py` gives the worst slack
+  of each unit in every mode and corner (runs/compare_paths_r13.rst): the
+  candidate gains 0.048 ns of setup and 0.005 ns of hold at the worst
+  corners, while the units beside the banks lose up to 1.5 ns of their room.
 - The margins of the last slow round (SRAM outputs over 56 of 64 fF, nets
   over 270 of 300 fF, pins over 2.25 of 2.507 ns, SRAM inputs over 0.45 of
   0.5 ns) were set from the misses of trial runs. Run `eco_margins`
@@ -116,9 +141,9 @@ stand:
   low on slew and 1.48 times low on load near the limits (a buffer read at
   194 fF drove 287 fF at sign-off). The margins held on release 1.1 because
   the largest errors fell on pins with room, not because they bound the
-  error (measured on release 1.1, not on release 1.2); a second extraction
-  inside the round would fix it at the cause
-  and was not built (runs/eco_margins.rst). The bus hold at the slow corner
+  error (measured on release 1.1, not on release 1.2). On the release 1.3
+  candidate they did not hold. A second extraction inside the round would
+  fix it at the cause and was not built (runs/eco_margins.rst). The bus hold at the slow corner
   rests on delay cells placed by the rounds.
 - The layer values of the repair after global route are a fit to the
   extraction of one routed database. Their resistance (0.431 to 0.442
