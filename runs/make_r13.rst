@@ -135,8 +135,8 @@ about five hours, which did not fit in the time left after this one.
    spare cells                                 none                       110 clusters, 1,430 cells
    grid current, worst part of the 105 C       Metal1 18% (run            Metal1 23%
    limit (``make grid-current``)               ``grid_current_adopt2``)
-   gating share                                97.0%                      TBD_GATING
-   idle and partial load                       4.8% and 53.3%             TBD_POWER
+   gating share                                97.0%                      95.0% (110 spare flip-flops ungated)
+   idle and partial load                       4.8% and 53.3%             4.7% and 53.4%
    hand-off views, model comparison            306 MB, 0.045 ns           309 MB, 0.046 ns
    ==========================================  =========================  =========================
 
@@ -167,7 +167,15 @@ On the run's database, ``make decap-amount`` found every decap LOCKED,
 ``make grid-current`` passed at 105 C (runs/grid_current_r13.rst), and the
 hand-off views were written, read back (``check_views: PASS``) and compared
 with flat timing (``compare_models: PASS``, largest difference 0.046 ns on
-``out_data[7]`` hold at the slow corner). TBD_SCRIPTS
+``out_data[7]`` hold at the slow corner). Every script that ``make
+signoff`` runs after the sign-off command passed on the database: the scan
+shift through the eight chains of 672 and 673 flip-flops with the spares
+left out, the netlist BIST, the four-state simulation, the workload power
+(idle 4.7%, partial 53.4%), the gating share (95.0%), the IR and pad maps
+and the floorplan check. The IR map reads VDD at 0.93% against 0.48% on
+release 1.2, while sign-off's drop rose only from 0.383% to 0.417%. Why the
+map's VDD figure doubled was not traced, and the map stays a picture of
+where the drop lies.
 
 Not checked
 -----------

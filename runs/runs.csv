@@ -84,3 +84,7 @@ spare_checks,CI placement of commit 2a38696 (spares FIRM); tests/spare_checks.sh
 grid_current_adopt2,make_adopt2's signed-off database and sign-off grid analysis (release 1.2); scripts/grid_current.py at 105 C,PASS: worst Metal1 0.177 mA/um of 1 (VDD); Metal5 0.201 of 2; vias at most 0.047 of their limit; 125 C and pad ratings unchecked (none in the kit),not timed,not timed,not timed,not measured,not measured,3166275,not measured,make_r13.rst
 ci14,CI of commit 4ecf371 (clean clone; empty HOME; spares and decaps on in placement),ci: 7 of 7 steps passed (floorplan check and gating share 95.0% with the spares),not timed,not timed,not timed,not measured,not routed,3166275,not measured,make_r13.rst
 early13,make_r13c's routed flow database before the repair rounds (base/6_final.odb) and its finished GDS; signoff run --only on 4 threads,structure; equiv; rtl; placement; grid; antenna; drc and lvs passed with the spares and decaps; routing failed top_layer on the port pins that the repair rounds move to Metal5 (as in every flow database),-0.19 (routed; out_clk group),not measured,not timed,not measured,0 (signoff drc),3166275,933100 (signoff cell area),make_r13.rst
+make_r13c,release 1.3 candidate: spares (110 clusters) and locked decaps (63396) on; commit 2137500,make signoff from a clean checkout on 8 threads: SIGNOFF FAIL 27 passed; failed electrical (bank_ram2 A_ADDR[6] slew 0.623 ns and bank_ram3 A_DIN[13] 0.609 ns against 0.595; hist_ram B_DOUT[10] 66.0 fF against 64); repair rounds 3 h 55 min and 5230 cells,+0.178 (signoff),0,+0.031 (signoff),not measured,0 (signoff drc),3166275,944970 (signoff cell area),make_r13.rst
+grid_current_r13,make_r13c's final database and sign-off grid analysis; scripts/grid_current.py at 105 C,PASS: worst Metal1 0.320 mA/um of 1.385 (0.26 um segment; 23%); every other layer and via under 10%; 125 C and pad ratings unchecked (none in the kit),not timed,not timed,not timed,not measured,not measured,3166275,not measured,make_r13.rst
+compare_r13,make_adopt2 (release 1.2) against make_r13c (1.3 candidate) on their sign-off SPEF; scripts/compare_paths.py (3 sessions at once),func slow setup +0.130 to +0.178 ns; typ -0.088; fast -0.033; hold fast +0.026 to +0.031; bank_ram0/1 and mbist groups lose 0.87 to 1.54 ns at slow,+0.178 (func slow),not measured,+0.031 (func fast),not measured,not measured,3166275,not measured,make_r13.rst
+model_compare_r13,make_r13c's hand-off views (12 views; 309 MB; check_views PASS); scripts/compare_models.py,PASS: every port but rst_n within 0.046 ns (slow) 0.032 (typ) 0.021 (fast) of flat timing without derates,not run,not run,not run,not run,not run,3166275,not measured,make_r13.rst
