@@ -29,6 +29,9 @@ Two clean runs stopped in placement before it:
 Flow
 ----
 
+``runs/make_r13c_routed.png`` (``scripts/layout_picture.py``) shows the
+candidate's final database.
+
 Flow
 ----
 
