@@ -28,7 +28,11 @@ turns `TAPEOUT_CELLS` on), printed `SIGNOFF FAIL ofdr_chip (not signed off):
 (66.0 against 64 fF) at the slow corner. Everything else passed, setup and
 hold with more room than release 1.2 at the slow corner (runs/make_r13.rst).
 So `TAPEOUT_CELLS` stays 0 on the main line, and `make signoff` still builds
-the layout of release 1.2. The spare, decap and grid-current steps, and the
+the layout of release 1.2. With it at 0, the flow of the final commit runs
+the same tool commands as commit b0f753a, but `make signoff` of the final
+commit was not run again: it adds the prerequisites check first and the grid
+current step last, which were run on their own on the databases of runs
+`make_adopt2` and `make_r13c`. The spare, decap and grid-current steps, and the
 checks that know the spares, run in CI's placement and with
 `make signoff TAPEOUT_CELLS=1`.
 
