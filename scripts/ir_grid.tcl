@@ -64,6 +64,30 @@ set_power_activity -pins $pad_pins -density 0 -duty 0
 set_load 0 [all_outputs]
 puts "ir_grid: [llength $pad_pins] pad pins left out of the load"
 
+# Give the solver the kit's layer resistances
+# The solver prefers the estimator's layer values to the technology's, and
+# both setRC.tcl and the values the flow stores in the database are fits for
+# signal wires (Metal1 ten times the kit's sheet resistance, the vias a
+# tenth), so the kit's values are set for every corner and the solver prints
+# back the ones it used.
+set tech [ord::get_db_tech]
+foreach {name ohms} $::env(IR_LAYER_OHMS) {
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} {
+    error "ir_grid: no layer $name in the database"
+  }
+  $layer setResistance $ohms
+  foreach corner [sta::scenes] {
+    if {[$layer getType] eq "ROUTING"} {
+      set per_metre [expr {$ohms / ([$layer getWidth] / double($dbu) * 1e-6)}]
+      est::set_layer_rc_cmd $layer $corner $per_metre [est::layer_capacitance $layer $corner]
+    } else {
+      est::set_layer_rc_cmd $layer $corner $ohms 0.0
+    }
+  }
+}
+set_debug_level PSM resistance 1
+
 # Solve each grid
 foreach {net pattern pin voltage} $supplies {
   set_pdnsim_net_voltage -net $net -voltage $voltage

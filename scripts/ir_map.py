@@ -2,6 +2,7 @@
 """IR drop map at full load"""
 
 import argparse
+import re
 import sys
 import time
 from pathlib import Path
@@ -21,6 +22,11 @@ LOAD_MARGIN = 1.25
 BIN_UM = 20.0
 PNG_LIMIT = 300_000
 
+# Layers of the core grid, each solved at the kit's resistance
+TECH_LEF = power.PLATFORM / "lef/sg13g2_tech.lef"
+GRID_LAYERS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+               "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
 
 def say(text):
     print(f"ir_map: {text}", flush=True)
@@ -29,6 +35,53 @@ def say(text):
 def fail(text):
     print(f"ir_map: FAIL, {text}", flush=True)
     sys.exit(1)
+
+
+def kit_resistances(path):
+    """Ohms per square of each grid metal and ohms per cut of each via, from the technology LEF."""
+    if not path.is_file():
+        fail(f"no technology LEF {path}")
+    values, layer = {}, None
+    for raw in path.read_text(errors="replace").splitlines():
+        line = raw.split("#", 1)[0].strip()
+        start = re.match(r"LAYER\s+(\S+)$", line)
+        if layer is None and start:
+            layer = start.group(1)
+        elif layer and re.match(rf"END\s+{re.escape(layer)}$", line):
+            layer = None
+        elif layer:
+            value = re.match(r"RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;", line)
+            if value:
+                values[layer] = float(value.group(1))
+    missing = [name for name in GRID_LAYERS if not values.get(name, 0) > 0]
+    if missing:
+        fail(f"{path} gives no resistance for {', '.join(missing)}")
+    return {name: values[name] for name in GRID_LAYERS}
+
+
+def check_solver_resistances(output, ohms, log):
+    """Fail unless every layer list that the solver printed holds the kit's values."""
+    blocks, block = [], None
+    for line in output.splitlines():
+        if line.startswith("Layer resistance:"):
+            block = {}
+            blocks.append(block)
+            continue
+        found = re.match(r"\s+(\S+): (\S+) Ohm per (square|cut)$", line)
+        if block is not None and found:
+            block[found.group(1)] = float(found.group(2))
+        else:
+            block = None
+
+    # Expect a list for each net at least
+    # The solver prints its list twice for each net it solves.
+    if len(blocks) < 2:
+        fail(f"openroad printed {len(blocks)} layer resistance lists, fewer than one for each net, see {log}")
+    for block in blocks:
+        for name, value in ohms.items():
+            if name not in block or abs(block[name] - value) > 1e-6 * value:
+                fail(f"openroad solved with {name} at {block.get(name)} ohm, not the kit's {value:g}, see {log}")
+    return len(blocks)
 
 
 def read_voltages(path, net):
@@ -114,6 +167,7 @@ def main():
     parser.add_argument("--spef", type=Path, help="parasitics of that database (default: its .spef if present)")
     parser.add_argument("--parasitics", choices=["auto", "spef", "extract", "placement"], default="auto")
     parser.add_argument("--png", type=Path, default=PNG)
+    parser.add_argument("--lef", type=Path, default=TECH_LEF, help="technology LEF with the kit's layer resistances")
     args = parser.parse_args()
     started = time.time()
     try:
@@ -134,13 +188,17 @@ def main():
     if saif.stat().st_mtime < odb.stat().st_mtime:
         say(f"note: {power.shown(saif)} is older than the database")
     say(f"database {power.shown(odb)}, activity {power.shown(saif)}")
+    ohms = kit_resistances(args.lef)
+    say(f"grid at the kit's resistances from {power.shown(args.lef)}: Metal1 {ohms['Metal1']:g} ohm per square, "
+        f"Via1 {ohms['Via1']:g} ohm per cut")
 
     # Solve both grids in openroad
     WORK.mkdir(parents=True, exist_ok=True)
     for stale in WORK.glob("*.voltage"):
         stale.unlink()
     env = power.openroad_env(odb, mode, spef)
-    env.update({"POWER_SCOPE": power.SAIF_SCOPE, "IR_SAIF": str(saif), "IR_VDD": f"{SUPPLY_V}", "IR_WORK": str(WORK)})
+    env.update({"POWER_SCOPE": power.SAIF_SCOPE, "IR_SAIF": str(saif), "IR_VDD": f"{SUPPLY_V}", "IR_WORK": str(WORK),
+                "IR_LAYER_OHMS": " ".join(f"{name} {value}" for name, value in ohms.items())})
     log = WORK / "ir_grid.log"
     code, output, seconds = power.run(["openroad", "-threads", power.THREADS, "-no_init", "-exit",
                                        power.ROOT / "scripts/ir_grid.tcl"], log, env=env)
@@ -171,6 +229,8 @@ def main():
             say(f"parasitics by {fields[3]}")
         elif line.startswith("ir_grid: ") and "pad pins left out" in line:
             say(line.split(": ", 1)[1])
+    lists = check_solver_resistances(output, ohms, log)
+    say(f"the solver printed the kit's layer resistances in all {lists} of its lists")
     share, pins = power.coverage(annotation)
     say(f"full-load activity covers {share:.1%} of {pins} pins")
     if share < power.COVERAGE_LIMIT:
