@@ -89,3 +89,14 @@ grid_current_r13,make_r13c's final database and sign-off grid analysis; scripts/
 compare_r13,make_adopt2 (release 1.2) against make_r13c (1.3 candidate) on their sign-off SPEF; scripts/compare_paths.py (3 sessions at once),func slow setup +0.130 to +0.178 ns; typ -0.088; fast -0.033; hold fast +0.026 to +0.031; bank_ram0/1 and mbist groups lose 0.87 to 1.54 ns at slow,+0.178 (func slow),not measured,+0.031 (func fast),not measured,not measured,3166275,not measured,make_r13.rst
 model_compare_r13,make_r13c's hand-off views (12 views; 309 MB; check_views PASS); scripts/compare_models.py,PASS: every port but rst_n within 0.046 ns (slow) 0.032 (typ) 0.021 (fast) of flat timing without derates,not run,not run,not run,not run,not run,3166275,not measured,make_r13.rst
 ci15,CI of commit 26fe1a7 (clean clone; empty HOME; spares and decaps on in placement; code as in the final commit),ci: 7 of 7 steps passed in 13.5 min (floorplan check; gating share 95.0% with the spares),not timed,not timed,not timed,not measured,not routed,3166275,not measured,make_r13.rst
+ir_trace_adopt2,make_adopt2's final database with its full-load activity and extraction; scripts/ir_map.py as in da0e230 on 2 threads,VDD 5.80 mV (0.48%) VSS 6.00 mV (0.50%) at 74.3 mW; repeats make_adopt2's map,not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
+ir_trace_r13c,make_r13c's final database with its full-load activity and extraction; scripts/ir_map.py as in da0e230 on 2 threads,VDD 11.20 mV (0.93%) VSS 4.45 mV (0.37%) at 75.7 mW; repeats make_r13c's map; worst pin on the Metal1 rail at y 1829.5 um ending at u_bank_ram0,not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
+ir_trace_r13c_nodecap,make_r13c's final database without its 63396 decaps (flow/trials/ir_map_trace/drop_cells.tcl); map as in da0e230,VDD 11.30 mV (0.94%) VSS 4.45 mV at 75.7 mW; rail at y 854.3 um from 10.6 to 2.1 mV without the decaps' pins,not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
+ir_trace_r13c_nospare,make_r13c's final database without its 1430 spare cells and their 110 tie nets; map as in da0e230,VDD 11.20 mV (0.93%) VSS 5.27 mV (0.44%) at 75.7 mW; spares not the cause,not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
+ir_trace_load,make_adopt2's and make_r13c's final databases; flow/trials/ir_feed/load_map.tcl (each instance's power as the map charges it),74.260 and 75.723 mW; decaps 0.047 mW and spares 0.3 uW in all; rail at y 1829.5 um carries 63.8 uW (1.2) and 48.3 uW (candidate),not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
+ir_trace_layers,make_adopt2's and make_r13c's final databases; flow/trials/ir_map_trace/layer_values.tcl,solver's layer values in the map's session: Metal1 1.367 ohm/sq (kit 0.135) and Via1-Via4 2.0 ohm (kit 20); same on both databases,not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
+ir_trace_adopt2_kit,make_adopt2's final database; fixed scripts/ir_map.py (kit's layer resistances) on 2 threads,VDD 2.95 mV (0.25%) VSS 2.79 mV (0.23%) at 74.3 mW,not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
+ir_trace_r13c_kit,make_r13c's final database; fixed scripts/ir_map.py (kit's layer resistances) on 2 threads,VDD 3.43 mV (0.29%) VSS 2.73 mV (0.23%) at 75.7 mW,not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
+ir_trace_adopt2_pin,make_adopt2's final database; fixed map fed at the bond pads (flow/trials/ir_map_trace/pin_feed.tcl),VDD 5.28 mV VSS 4.19 mV at 74.3 mW; 4.55 and 3.61 mV at sign-off's 64.0 mW against its 4.60 and 3.63,not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
+ir_trace_r13c_pin,make_r13c's final database; fixed map fed at the bond pads (flow/trials/ir_map_trace/pin_feed.tcl),VDD 5.81 mV VSS 4.07 mV at 75.7 mW; 5.01 and 3.51 mV at sign-off's 65.3 mW against its 5.01 and 3.52,not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
+ir_trace_bad,ir_trace_adopt2_kit's grid log and the platform's technology LEF; tests/ir_map_bad.py,5 of 5 cases as expected: LEF without Metal1's value and solver lists with Metal1 at 1.3673216 or with no lists FAIL as they must,not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
