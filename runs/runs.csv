@@ -89,3 +89,4 @@ grid_current_r13,make_r13c's final database and sign-off grid analysis; scripts/
 compare_r13,make_adopt2 (release 1.2) against make_r13c (1.3 candidate) on their sign-off SPEF; scripts/compare_paths.py (3 sessions at once),func slow setup +0.130 to +0.178 ns; typ -0.088; fast -0.033; hold fast +0.026 to +0.031; bank_ram0/1 and mbist groups lose 0.87 to 1.54 ns at slow,+0.178 (func slow),not measured,+0.031 (func fast),not measured,not measured,3166275,not measured,make_r13.rst
 model_compare_r13,make_r13c's hand-off views (12 views; 309 MB; check_views PASS); scripts/compare_models.py,PASS: every port but rst_n within 0.046 ns (slow) 0.032 (typ) 0.021 (fast) of flat timing without derates,not run,not run,not run,not run,not run,3166275,not measured,make_r13.rst
 ci15,CI of commit 26fe1a7 (clean clone; empty HOME; spares and decaps on in placement; code as in the final commit),ci: 7 of 7 steps passed in 13.5 min (floorplan check; gating share 95.0% with the spares),not timed,not timed,not timed,not measured,not routed,3166275,not measured,make_r13.rst
+decap_adopt2,make_adopt2 final repair round database (release 1.2) with flow/final_decaps.tcl: 95111 decaps placed and LOCKED (84699 decap_8 and 10412 decap_4; 1151311 um2; 3.518 nF estimated); none removed by the Metal1 check,do-6_report do-gds and finish-gds on 4 threads; signoff --only drc: PASS (0 markers; 2475 s),not timed,not timed,not timed,not measured,0 (signoff drc),3166275,not measured,decap_final_fill.rst
