@@ -100,3 +100,4 @@ ir_trace_r13c_kit,make_r13c's final database; fixed scripts/ir_map.py (kit's lay
 ir_trace_adopt2_pin,make_adopt2's final database; fixed map fed at the bond pads (flow/trials/ir_map_trace/pin_feed.tcl),VDD 5.28 mV VSS 4.19 mV at 74.3 mW; 4.55 and 3.61 mV at sign-off's 64.0 mW against its 4.60 and 3.63,not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
 ir_trace_r13c_pin,make_r13c's final database; fixed map fed at the bond pads (flow/trials/ir_map_trace/pin_feed.tcl),VDD 5.81 mV VSS 4.07 mV at 75.7 mW; 5.01 and 3.51 mV at sign-off's 65.3 mW against its 5.01 and 3.52,not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
 ir_trace_bad,ir_trace_adopt2_kit's grid log and the platform's technology LEF; tests/ir_map_bad.py,5 of 5 cases as expected: LEF without Metal1's value and solver lists with Metal1 at 1.3673216 or with no lists FAIL as they must,not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
+decap_adopt2,make_adopt2 final repair round database (release 1.2) with flow/final_decaps.tcl: 95111 decaps placed and LOCKED (84699 decap_8 and 10412 decap_4; 1151311 um2; 3.518 nF estimated); none removed by the Metal1 check,do-6_report do-gds and finish-gds on 4 threads; signoff --only drc: PASS (0 markers; 2475 s),not timed,not timed,not timed,not measured,0 (signoff drc),3166275,not measured,decap_final_fill.rst
