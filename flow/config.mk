@@ -51,10 +51,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_supplies.tcl
 
 # Spare and decap cells
-# With TAPEOUT_CELLS = 1, flow/spares.tcl adds the spare clusters after
-# global placement and flow/decap.tcl the locked decaps before detailed
-# routing. With 0, the flow builds the layout of release 1.2.
-export TAPEOUT_CELLS ?= 0
+# With TAPEOUT_FLOW = 1, flow/spares.tcl adds the spare clusters after
+# global placement, the repair after global route scales its layer values to
+# each corner, and the repair rounds end on a final read, extra iterations
+# and the locked decaps (flow/eco.mk). With 0, the flow builds the layout of
+# release 1.2.
+export TAPEOUT_FLOW ?= 0
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -99,11 +101,17 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export GRT_SETUP_MARGIN = 0.2
 export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-ifeq ($(TAPEOUT_CELLS),1)
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+
+# The fit is nominal, and with nominal values the repair left five
+# u_interp_b nets round u_align_ram at +0.004 ns that read -1.164 ns once
+# extracted at the slow corner (run trace_interp_b). With TAPEOUT_FLOW = 1
+# the values are scaled to each corner as sign-off extracts it.
+ifeq ($(TAPEOUT_FLOW),1)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc_corner.tcl
 endif
 
 # Detailed route and fill
-# Decap cells placed as fill after routing break the Metal1 spacing rule
-# (M1.b), so the fill takes filler cells only.
+# Decap cells placed blindly as fill after routing break the Metal1 spacing
+# rule (M1.b), so the fill takes filler cells only. With TAPEOUT_FLOW = 1,
+# decaps checked against the routed Metal1 go in after the repair rounds.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

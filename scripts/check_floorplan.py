@@ -282,18 +282,18 @@ def main(path):
     print("check_floorplan: PASS")
 
 
-def tapeout_cells():
+def tapeout_flow():
     """Whether the flow adds spare and decap cells, from the environment or flow/config.mk."""
-    value = os.environ.get("TAPEOUT_CELLS") or flow_setting("TAPEOUT_CELLS") or "0"
+    value = os.environ.get("TAPEOUT_FLOW") or flow_setting("TAPEOUT_FLOW") or "0"
     return value.strip() == "1"
 
 
 def check_spares(block, insts, boxes, core, dbu):
     """Spare clusters: kit, count, spread, keep-outs, ties and open outputs."""
     spares = [inst for inst in insts if inst.getName().startswith("spare_")]
-    if not tapeout_cells():
-        check(not spares, "no spare cells with TAPEOUT_CELLS off", f"{len(spares)} found")
-        print("check_floorplan: skip spare count, kit and spread, since TAPEOUT_CELLS is off")
+    if not tapeout_flow():
+        check(not spares, "no spare cells with TAPEOUT_FLOW off", f"{len(spares)} found")
+        print("check_floorplan: skip spare count, kit and spread, since TAPEOUT_FLOW is off")
         return
     clusters = {}
     misnamed = []

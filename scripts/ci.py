@@ -73,8 +73,8 @@ def unit_result(log):
 def main():
     LOGS.mkdir(parents=True, exist_ok=True)
 
-    # Place with the spare and decap cells on
-    os.environ["TAPEOUT_CELLS"] = "1"
+    # Place with the tapeout flow on, spares included
+    os.environ["TAPEOUT_FLOW"] = "1"
     targets = subprocess.run(["make", "-pn", "-f", "Makefile"], cwd=ROOT, capture_output=True, text=True).stdout
     results = []
     for title, target, judge in STEPS:

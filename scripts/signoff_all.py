@@ -35,14 +35,14 @@ def steps(flow, out):
         # and its report states 125 C as unchecked
         ("grid_current", [python, "scripts/grid_current.py", str(out / "signoff/ir"), str(final_odb),
                           "--temperature", "105", "--report", str(out / "grid_current.rst")]),
-    ] + ([("decap_amount", [python, "scripts/decap_amount.py", str(final_odb)])] if tapeout_cells() else [])
+    ] + ([("decap_amount", [python, "scripts/decap_amount.py", str(final_odb)])] if tapeout_flow() else [])
 
 
-def tapeout_cells():
+def tapeout_flow():
     """Whether the flow adds spare and decap cells, from the environment or flow/config.mk."""
-    value = os.environ.get("TAPEOUT_CELLS")
+    value = os.environ.get("TAPEOUT_FLOW")
     if value is None:
-        match = re.search(r"^export TAPEOUT_CELLS \?= *(\S+)", (ROOT / "flow/config.mk").read_text(), re.M)
+        match = re.search(r"^export TAPEOUT_FLOW \?= *(\S+)", (ROOT / "flow/config.mk").read_text(), re.M)
         value = match[1] if match else "0"
     return value.strip() == "1"
 
@@ -62,8 +62,8 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     rows = []
-    if not tapeout_cells():
-        print("signoff_all: decap_amount left out, since TAPEOUT_CELLS is off and the layout has no decaps")
+    if not tapeout_flow():
+        print("signoff_all: decap_amount left out, since TAPEOUT_FLOW is off and the layout has no decaps")
     for name, command in steps(args.flow, Path(os.path.abspath(args.out))):
         if args.only and name not in args.only:
             continue

@@ -39,7 +39,7 @@ expect_fail() {
 }
 
 # The database as placed passes
-if TAPEOUT_CELLS=1 python3 scripts/check_floorplan.py "$placed" > "$work/as_placed.log" 2>&1; then
+if TAPEOUT_FLOW=1 python3 scripts/check_floorplan.py "$placed" > "$work/as_placed.log" 2>&1; then
   echo "spare_checks: ok   floorplan check passes as placed"
 else
   echo "spare_checks: MISS floorplan check fails as placed, see $work/as_placed.log"
@@ -50,7 +50,7 @@ fi
 mutate stray_flop 'set inst [lindex [lsearch -all -inline -glob [lmap i [$block getInsts] {$i getName}] spare_*_dff] 0]
 [$block findInst $inst] rename u_core.stray_flop'
 expect_fail "floorplan check on a stray flop" "MISS every scan flop in a chain" \
-  env TAPEOUT_CELLS=1 python3 scripts/check_floorplan.py "$work/stray_flop.odb"
+  env TAPEOUT_FLOW=1 python3 scripts/check_floorplan.py "$work/stray_flop.odb"
 expect_fail "gating share on a stray flop" "outside the spare clusters have a tied clock" \
   python3 scripts/gating_share.py "$work/stray_flop.odb"
 expect_fail "scan shift on a stray flop" "scan flops are on no chain" \
@@ -73,10 +73,10 @@ $inst setDoNotTouch 0
 [$block findNet spare_c1_r1_low] setDoNotTouch 0
 odb::dbInst_destroy $inst'
 expect_fail "floorplan check on a short cluster" "MISS every spare cluster holds the kit" \
-  env TAPEOUT_CELLS=1 python3 scripts/check_floorplan.py "$work/short_cluster.odb"
+  env TAPEOUT_FLOW=1 python3 scripts/check_floorplan.py "$work/short_cluster.odb"
 mutate touchable '[$block findInst spare_c2_r2_nand2] setDoNotTouch 0'
 expect_fail "floorplan check on a gate without dont_touch" "dont_touch False" \
-  env TAPEOUT_CELLS=1 python3 scripts/check_floorplan.py "$work/touchable.odb"
+  env TAPEOUT_FLOW=1 python3 scripts/check_floorplan.py "$work/touchable.odb"
 
 # A grid column of clusters removed
 mutate sparse 'foreach inst [$block getInsts] {
@@ -91,7 +91,7 @@ mutate sparse 'foreach inst [$block getInsts] {
   }
 }'
 expect_fail "floorplan check with a column of clusters missing" "MISS every point of the cell area within" \
-  env TAPEOUT_CELLS=1 python3 scripts/check_floorplan.py "$work/sparse.odb"
+  env TAPEOUT_FLOW=1 python3 scripts/check_floorplan.py "$work/sparse.odb"
 
 if [ $status -ne 0 ]; then
   echo "spare_checks: FAIL"

@@ -14,8 +14,8 @@ cp "$source_work/$results"/{4_cts.odb,4_cts.sdc,3_place.sdc,2_floorplan.sdc,1_2_
 
 # Route with the corner-scaled layer values
 orfs=(make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME="$work"
-      PROJECT_ROOT="$PWD" NUM_CORES="$threads" TAPEOUT_CELLS=1
-      LAYER_PARASITICS_FILE="$PWD/flow/trials/rc_corner/layer_rc.tcl")
+      PROJECT_ROOT="$PWD" NUM_CORES="$threads" TAPEOUT_FLOW=1
+      LAYER_PARASITICS_FILE="$PWD/flow/layer_rc_corner.tcl")
 "${orfs[@]}" do-5_1_grt > "$work/grt.log" 2>&1
 "${orfs[@]}" do-5_2_route > "$work/route.log" 2>&1
 echo "route_trial: routed database $work/$results/5_2_route.odb"
