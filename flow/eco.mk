@@ -21,11 +21,13 @@ ECO_CAP_SCALE_fast := 0.88
 .PHONY: eco eco-timing
 eco: $(ECO_RESULTS)/6_final.odb
 
-# round name, input database, output database, corner, SDC, first round
+# round name, input database, output database, corner, SDC, first round,
+# SRAM pin limits on changed nets (1 or empty), misses to repair
 define eco_round
 	EXTRACT_ODB=$(2) EXTRACT_SPEF=$(ECO_RESULTS)/$(1).spef EXTRACT_CAP_SCALE=$(ECO_CAP_SCALE_$(4)) \
-	  openroad -exit -no_init -threads $(NUM_CORES) flow/extract.tcl > $(ECO_REPORTS)/extract_$(1).log 2>&1
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/extract.tcl > $(ECO_REPORTS)/extract_$(1).log 2>&1 && \
 	ECO_ROUND=$(1) ECO_IN=$(2) ECO_OUT=$(3) ECO_CORNER=$(4) ECO_SDC=$(5) ECO_DESIGN=$(6) \
+	  ECO_MACRO_LIMITS=$(or $(7),0) ECO_MISSES=$(8) \
 	  ECO_SPEF=$(ECO_RESULTS)/$(1).spef ECO_SWAP="$(if $(6:0=),$(ECO_SWAP))" ECO_REPORTS=$(ECO_REPORTS) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) PROJECT_ROOT=$(PROJECT_ROOT) \
 	  DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
@@ -34,7 +36,8 @@ define eco_round
 endef
 
 ECO_SCRIPTS := flow/eco.tcl flow/eco.sdc constraints/func.sdc flow/extract.tcl flow/corner_libs.tcl flow/port_pins.tcl \
-  flow/port_clocks.tcl flow/long_nets.tcl flow/rebuffer_chains.tcl flow/setup_nets.tcl flow/macro_outputs.tcl flow/port_ends.tcl constraints/shift.sdc
+  flow/port_clocks.tcl flow/long_nets.tcl flow/rebuffer_chains.tcl flow/setup_nets.tcl flow/macro_outputs.tcl flow/port_ends.tcl constraints/shift.sdc \
+  flow/macro_limits.tcl
 
 $(ECO_RESULTS)/slow_func.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
@@ -77,15 +80,79 @@ $(ECO_RESULTS)/fast_nets.odb: $(ECO_RESULTS)/slow_nets.odb
 $(ECO_RESULTS)/slow_fix.odb: $(ECO_RESULTS)/fast_nets.odb
 	$(call eco_round,slow_fix,$<,$@,slow,$(PROJECT_ROOT)/constraints/func.sdc,3)
 
+# With TAPEOUT_FLOW on, the fast rounds after the last slow round also
+# buffer SRAM pins on the nets that they change (flow/macro_limits.tcl).
 $(ECO_RESULTS)/fast_fix.odb: $(ECO_RESULTS)/slow_fix.odb
-	$(call eco_round,fast_fix,$<,$@,fast,$(PROJECT_ROOT)/flow/eco.sdc,0)
+	$(call eco_round,fast_fix,$<,$@,fast,$(PROJECT_ROOT)/flow/eco.sdc,0,$(TAPEOUT_FLOW:0=))
 
 # Hold in shift mode after the last round that buffers: the fast corner,
 # with the same margin as the other hold rounds.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/fast_fix.odb
-	$(call eco_round,fast_shift_last,$<,$@,fast,$(PROJECT_ROOT)/constraints/shift.sdc,0)
+ifeq ($(TAPEOUT_FLOW),1)
+ROUNDS_ODB := $(ECO_RESULTS)/rounds.odb
+else
+ROUNDS_ODB := $(ECO_RESULTS)/6_1_fill.odb
+endif
+$(ROUNDS_ODB): $(ECO_RESULTS)/fast_fix.odb
+	$(call eco_round,fast_shift_last,$<,$@,fast,$(PROJECT_ROOT)/constraints/shift.sdc,0,$(TAPEOUT_FLOW:0=))
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+ifeq ($(TAPEOUT_FLOW),1)
+# Final read, extra iterations and decaps
+# The rounds read the nets that they change on estimates, so the last slow
+# round read three SRAM pins inside its margins that failed sign-off (run
+# make_r13c). The rounds' result is extracted afresh and read in every mode
+# at every corner (flow/final_read.sh). A miss starts one more iteration: a
+# slow round aimed at the listed pins, the fast hold rounds in func and
+# shift, and a new read. After ECO_ITERATIONS iterations the remaining
+# misses are printed and the flow goes on, so that sign-off reports them.
+ECO_ITERATIONS ?= 2
+ECO_READ_SCRIPTS := flow/final_read.sh flow/final_read.tcl flow/extract.tcl constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
+
+$(ECO_RESULTS)/iter0.odb: $(ROUNDS_ODB)
+	cp $< $@
+
+$(ECO_REPORTS)/read_%.misses: $(ECO_RESULTS)/%.odb $(ECO_READ_SCRIPTS)
+	ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(PROJECT_ROOT) \
+	  flow/final_read.sh $* $<
+
+# iteration, previous iteration
+# An iteration whose read found nothing copies the database through.
+define eco_iteration
+$(ECO_RESULTS)/iter$(1)_slow.odb: $(ECO_RESULTS)/iter$(2).odb $(ECO_REPORTS)/read_iter$(2).misses flow/missing_pins.tcl
+	if test -s $(ECO_REPORTS)/read_iter$(2).misses; then \
+	  $(call eco_round,iter$(1)_slow,$$<,$$@,slow,$(PROJECT_ROOT)/constraints/func.sdc,4,,$(ECO_REPORTS)/read_iter$(2).misses); \
+	else cp $$< $$@; fi
+
+$(ECO_RESULTS)/iter$(1)_fast_func.odb: $(ECO_RESULTS)/iter$(1)_slow.odb
+	if test -s $(ECO_REPORTS)/read_iter$(2).misses; then \
+	  $(call eco_round,iter$(1)_fast_func,$$<,$$@,fast,$(PROJECT_ROOT)/flow/eco.sdc,0,1); \
+	else cp $$< $$@; fi
+
+$(ECO_RESULTS)/iter$(1).odb: $(ECO_RESULTS)/iter$(1)_fast_func.odb
+	if test -s $(ECO_REPORTS)/read_iter$(2).misses; then \
+	  $(call eco_round,iter$(1)_fast_shift,$$<,$$@,fast,$(PROJECT_ROOT)/constraints/shift.sdc,0,1); \
+	else cp $$< $$@; fi
+endef
+$(foreach i,$(wordlist 1,$(ECO_ITERATIONS),1 2 3 4 5 6 7 8 9),$(eval $(call eco_iteration,$(i),$(word $(i),0 1 2 3 4 5 6 7 8))))
+
+$(ECO_RESULTS)/repaired.odb: $(ECO_RESULTS)/iter$(ECO_ITERATIONS).odb $(ECO_REPORTS)/read_iter$(ECO_ITERATIONS).misses
+	@if test -s $(ECO_REPORTS)/read_iter$(ECO_ITERATIONS).misses; then \
+	  echo "eco: $$(wc -l < $(ECO_REPORTS)/read_iter$(ECO_ITERATIONS).misses) misses remain after $(ECO_ITERATIONS) iterations, left to sign-off:"; \
+	  cat $(ECO_REPORTS)/read_iter$(ECO_ITERATIONS).misses; \
+	else echo "eco: the final read found no miss after iteration $(ECO_ITERATIONS)"; fi
+	cp $< $@
+
+# Decaps go in with the final fill, each checked against the routed Metal1
+# (flow/final_decaps.tcl), and a last read confirms the result without repair.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/repaired.odb flow/final_decaps.tcl
+	DECAP_IN=$< DECAP_OUT=$@ PROJECT_ROOT=$(PROJECT_ROOT) \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/final_decaps.tcl > $(ECO_REPORTS)/final_decaps.log 2>&1
+
+FINAL_READ := $(ECO_REPORTS)/read_6_1_fill.misses
+endif
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_READ)
+	$(if $(FINAL_READ),@if test -s $(FINAL_READ); then echo "eco: the read after the decaps lists $$(wc -l < $(FINAL_READ)) misses:"; cat $(FINAL_READ); \
+	  else echo "eco: the read after the decaps found no miss"; fi)
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -131,8 +131,13 @@ if {$::env(ECO_DESIGN) == 3} {
   source $::env(PROJECT_ROOT)/flow/macro_outputs.tcl
   report_checks -path_delay max -group_path_count 10 -format end
 }
+# Repair what the final read listed
+if {$::env(ECO_DESIGN) == 4} {
+  source $::env(PROJECT_ROOT)/flow/missing_pins.tcl
+}
+
 # The last slow round leaves hold to the fast round after it
-if {$::env(ECO_DESIGN) != 3} {
+if {$::env(ECO_DESIGN) ni {3 4}} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 }
 
@@ -164,6 +169,9 @@ foreach port [get_ports {out_data[*] out_valid out_frame}] {
 }
 if {$::env(ECO_DESIGN) == 3} {
   source $::env(PROJECT_ROOT)/flow/port_ends.tcl
+}
+if {[info exists ::env(ECO_MACRO_LIMITS)] && $::env(ECO_MACRO_LIMITS)} {
+  source $::env(PROJECT_ROOT)/flow/macro_limits.tcl
 }
 detailed_placement
 check_placement -verbose

@@ -19,21 +19,21 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Start afresh when a flow setting or constraint changes, since the stock
 # flow tracks only the RTL and the libraries
-POST_ROUTE_SCRIPTS := flow/eco.mk flow/eco.tcl flow/eco.sdc flow/port_pins.tcl flow/port_clocks.tcl flow/long_nets.tcl flow/handoff.tcl flow/handoff_views.tcl flow/extract.tcl flow/corner_timing.tcl flow/corner_libs.tcl flow/placed_timing.tcl
+POST_ROUTE_SCRIPTS := flow/eco.mk flow/eco.tcl flow/eco.sdc flow/port_pins.tcl flow/final_read.tcl flow/final_read.sh flow/macro_limits.tcl flow/missing_pins.tcl flow/final_decaps.tcl flow/port_clocks.tcl flow/long_nets.tcl flow/handoff.tcl flow/handoff_views.tcl flow/extract.tcl flow/corner_timing.tcl flow/corner_libs.tcl flow/placed_timing.tcl
 FLOW_SETTINGS := $(filter-out $(POST_ROUTE_SCRIPTS),$(wildcard flow/*.mk flow/*.tcl flow/*.py flow/*.sdc constraints/*.sdc)) $(FLOW_RTL)
 
-# A change of TAPEOUT_CELLS starts afresh too
+# A change of TAPEOUT_FLOW starts afresh too
 # Its default stands in flow/config.mk, and the scripts read it from here.
-TAPEOUT_CELLS ?= $(shell sed -n 's/^export TAPEOUT_CELLS ?= //p' flow/config.mk)
-export TAPEOUT_CELLS
-$(FLOW_WORK)/settings.stamp: $(FLOW_SETTINGS) $(FLOW_WORK)/tapeout_cells.$(TAPEOUT_CELLS)
+TAPEOUT_FLOW ?= $(shell sed -n 's/^export TAPEOUT_FLOW ?= //p' flow/config.mk)
+export TAPEOUT_FLOW
+$(FLOW_WORK)/settings.stamp: $(FLOW_SETTINGS) $(FLOW_WORK)/tapeout_flow.$(TAPEOUT_FLOW)
 	$(ORFS) clean_all
 	mkdir -p $(FLOW_WORK)
 	touch $@
 
-$(FLOW_WORK)/tapeout_cells.%:
+$(FLOW_WORK)/tapeout_flow.%:
 	mkdir -p $(FLOW_WORK)
-	rm -f $(FLOW_WORK)/tapeout_cells.*
+	rm -f $(FLOW_WORK)/tapeout_flow.*
 	touch $@
 
 synth: $(FLOW_WORK)/settings.stamp
