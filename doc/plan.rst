@@ -412,9 +412,12 @@ Spare cells, decoupling capacitance and grid current
 Release 1.3 adds spare cells for a later metal-only change and decap cells
 on the core supply to the layout, and checks the grid's current density
 against the kit's limits. The RTL, the outline, the macros and the pads are
-those of release 1.2. ``TAPEOUT_CELLS`` in the flow settings turns both kinds
-of cell on (1) or off (0, the layout of release 1.2). It stays 0 on the main
-line until a clean run with it on passes sign-off.
+those of release 1.2. ``TAPEOUT_FLOW`` in the flow settings turns on (1) the
+spares, the decaps, the repair after global route with layer values scaled
+to each corner, and the final read and extra iterations of the repair
+rounds. With 0 the flow builds the layout of release 1.2. The switch was
+named ``TAPEOUT_CELLS`` while it covered the two kinds of cell only. It
+stays 0 on the main line until a clean run with it on passes sign-off.
 
 Spare cells stand in clusters of one kit, 13 cells in two rows. The kit is
 listed below, and every input is tied to the cluster's own tie-low cell,
@@ -467,14 +470,22 @@ every cluster, 80 to 120 clusters, the ties and open outputs, the keep-outs
 and the 110 um spread. The sign-off configuration has no allowance entry for
 the spares, since none of its checks reports them.
 
-Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill every gap of four
-sites or more before detailed routing, because decaps placed after routing
-break the Metal1 spacing rule (M1.b). Stripes 12 um wide every 36 um are then
-freed again, so that every region keeps a third of its free sites for the
-repair rounds, which changed 2,718 cells in release 1.2, and for the
-antenna diodes. The decaps are LOCKED, because the rounds begin with
-``remove_fillers``, which takes every unlocked CORE SPACER cell, and their
-refill puts back filler cells only.
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) go in with the final
+fill, after the repair rounds and their final read. The first candidate of
+release 1.3 (run ``make_r13c``) filled every gap before detailed routing and
+freed stripes 12 um wide every 36 um. Its repair rounds then changed 5,230
+cells in 3 h 55 min against release 1.2's 2,718 in 1 h 53 min, hold buffers
+landed up to 200 um from the SRAM pins that they serve, and three SRAM pins
+failed sign-off on slew and load. A repair round after the decaps would find
+gaps of five sites or fewer for its 8- to 13-site buffers, so no round runs
+after them. ``flow/final_decaps.tcl`` takes out the filler cells, fills the
+gaps with decaps, and removes every decap whose Metal1 comes closer than the
+kit's Metal1 spacing (rule M1.b) to a routed Metal1 shape of the database,
+checked shape by shape. Decaps placed blindly after routing break M1.b,
+because router Metal1 lies inside the gaps, while the shapes at the cell
+edges already clear a neighbour's Via1 pads. The filler cells then take
+what is left. The decaps are LOCKED, because a repair round's
+``remove_fillers`` takes every unlocked CORE SPACER cell.
 
 The decaps' capacitance is estimated from their thin-oxide gate area times the
 oxide capacitance. The cells' layouts give 2.00 um2 of gate over n-well and
@@ -485,10 +496,46 @@ oxide capacitance. The cells' layouts give 2.00 um2 of gate over n-well and
 overlap, junction and wire capacitance and takes the gates in inversion. The
 capacitance switched in one cycle at full load on the core supply is
 64.3 mW / (1.2 V squared x 100 MHz) = 0.45 nF, from sign-off's core load of
-release 1.2. The pads draw the rest of its 119 mW from the I/O supply. The
-decap amount is the stripes' share of the free sites rather than a target
-capacitance, and it is measured on the signed-off database (``make
-decap-amount``).
+release 1.2. The pads draw the rest of its 119 mW from the I/O supply. If the
+decaps hold a capacitance C_d against the switched C_s, a cycle's charge
+drawn from them alone drops the core supply by about 1.2 V x C_s / (C_s +
+C_d), before the grid recharges them. The decap amount is what the free sites
+take after the Metal1 check rather than a target capacitance, and it is
+measured on the signed-off database (``make decap-amount``).
+
+The repair rounds judge the nets that they change on global-route
+estimates, which read up to 1.26 times low on slew and 1.48 times low on
+load (runs/eco_margins.rst). The first candidate's last slow round read its
+three failing SRAM pins inside the round's margins, and the rounds after it
+moved their cells and rerouted their nets. The delay cell ``hold21573`` in
+front of ``bank_ram2`` ``A_ADDR[6]`` read 0.210 ns at fast and 0.623 ns at
+slow against 0.595, so no fast round could have seen it. The rounds therefore
+end on a final read (``flow/final_read.sh``): the database is extracted
+afresh at the slow, typical and fast corners, as sign-off extracts it, and
+read in the ``func``, ``bist`` and ``shift`` constraints at each, for setup,
+hold, pulse width, slew, load and fanout. A miss starts one more iteration,
+counted whole: a slow round aimed at the listed pins (an ``sg13g2_buf_4`` at
+each SRAM pin over its limit, a buffer on other nets, sizing for setup), the
+fast hold rounds in ``func`` and ``shift``, and a new read. A lone slow or
+fast round would leave unread what it breaks at the other corner. The fast
+rounds after the last slow round, the extra ones included, buffer at its
+pin each SRAM input on a net that they changed once it reads over 0.15 ns at
+fast, and each SRAM output over 34 fF. SRAM input slews read 2.24 to 3.02
+times higher at slow than at fast on run ``make_r13c``'s database, so
+0.595 / 3.02 = 0.197 ns less the rounds' estimate error, and 64 fF x 0.88 /
+1.12 / 1.48 = 34 fF. After ``ECO_ITERATIONS`` iterations (2) the flow prints
+the remaining misses and goes on to the decaps, the GDS and sign-off, so that
+sign-off reports them with their figures. The decaps change no net, and one
+more read after them confirms the result without repair.
+
+The repair after global route estimates wire capacitance with layer values
+scaled to the corner that it repairs (1.12 times the nominal fit at slow and
+0.88 times at fast), as sign-off extracts it (``flow/layer_rc_corner.tcl``).
+On the first candidate's clock tree database this routed the worst
+``u_interp_b`` end point at +1.00 ns against -0.009 ns with nominal values
+(run ``rc_corner``). On the five traced nets round ``u_align_ram`` extraction
+reads 1.30 to 1.43 times the nominal layer values, so the scaled values stay
+16 to 27% light there.
 
 The grid's current density at full-load power comes from sign-off's static
 grid analysis, which gives the current of every grid segment and via.
