@@ -167,3 +167,49 @@ checked against the flow's files before the plan was changed.
         119 mW, pads included, and the spare count (1%)                core's 64.3 mW; the measured 110 clusters of        capacitance and grid current)
         and spread were estimated low                                  1,430 cells, 108.1 um at most from any point
    ===  ===================================================  ========  ==================================================  ===================================================
+
+Review of the second attempt at release 1.3
+--------------------------------------------
+
+The first candidate of release 1.3 failed sign-off on three SRAM pins, and
+the plan's decap, repair-round and layer-value paragraphs were changed (see
+the plan, Spare cells, decoupling capacitance and grid current). The changed
+section was reviewed by a reader with no part in it, against the
+requirements, the plan, the flow as built and the first candidate's records.
+Each finding was checked against the flow's files before the plan was
+changed.
+
+.. table::
+
+   ===  ===================================================  ========  ==================================================  ===================================================
+   No.  Failing case                                         Severity  Fix                                                 Covered by
+   ===  ===================================================  ========  ==================================================  ===================================================
+   23   Decaps in the final fill before the last repair      high      The final read and any extra iterations come        the rounds log and the read after the decaps of
+        round leave gaps of five sites or fewer, so an                 before the decaps, and a read after them confirms   the release run (ROW23)
+        extra round's 8- to 13-site buffers land in a                  without repair
+        distant gap or fail legalization
+   24   A lone extra slow round cannot see fast or shift     high      Extra work is counted in whole iterations (slow     run ``iter_r13c`` on run ``make_r13c``'s
+        hold, and a lone fast hold round cannot see the                round at the listed pins, fast hold rounds in       database: the read lists the three pins, one
+        slow slew limit (``hold21573`` on ``bank_ram2``                ``func`` and ``shift``, read in every mode at       iteration repairs them, and ``signoff run --only
+        ``A_ADDR[6]``: 0.210 ns at fast, 0.623 ns at slow)             every corner); the fast rounds hold SRAM pins on    electrical,slack`` on the result ROW24;
+                                                                       changed nets to the fast-corner equivalents of      ``tests/macro_limits_bad.tcl`` (run
+                                                                       the slow limits                                     ``macro_limits_bad``)
+   25   Stopping the flow at the iteration count leaves no   medium    At the count the flow prints the misses and goes    run ``read_zero``: with ``ECO_ITERATIONS=0`` on
+        final database, GDS or sign-off report                         on to the decaps, the GDS and sign-off              the same database the read lists the three pins
+                                                                                                                           in three modes and the flow goes on
+   26   A filler site between a decap and its neighbours     medium    Each decap is checked shape by shape against the    run ``decap_adopt2``: 95,111 decaps on release
+        guards nothing, and whether the method holds would             routed Metal1, and the method was tried on          1.2's repaired database, the kit's DRC through
+        be known only at the end of a five-hour run                    release 1.2's signed-off database first             the sign-off command clean (0 markers);
+                                                                                                                           ``tests/final_decaps_bad.sh``: a Metal1 probe
+                                                                                                                           wire removes the decaps it crosses
+   27   The layer-value paragraph compared the trial with    low       The paragraph quotes -0.009 and +1.00 ns on the     the release run's routed flow database, worst
+        another database's -1.164 ns and hid that the                  same database and the remaining gap                 ``u_interp_b`` end point (ROW27)
+        scaled values stay 16 to 27% light on the traced
+        nets
+   ===  ===================================================  ========  ==================================================  ===================================================
+
+Checked without a fault: BIST mode (its constraints source the functional
+ones), the electrical limits at typical and fast (the slow corner binds),
+fast hold under the scaled layer values, the rounds' extraction against
+sign-off's, LVS, antennas, spares and the floorplan check with locked decaps
+placed after the rounds, and the amount derivation.

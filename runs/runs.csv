@@ -101,3 +101,8 @@ ir_trace_adopt2_pin,make_adopt2's final database; fixed map fed at the bond pads
 ir_trace_r13c_pin,make_r13c's final database; fixed map fed at the bond pads (flow/trials/ir_map_trace/pin_feed.tcl),VDD 5.81 mV VSS 4.07 mV at 75.7 mW; 5.01 and 3.51 mV at sign-off's 65.3 mW against its 5.01 and 3.52,not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
 ir_trace_bad,ir_trace_adopt2_kit's grid log and the platform's technology LEF; tests/ir_map_bad.py,5 of 5 cases as expected: LEF without Metal1's value and solver lists with Metal1 at 1.3673216 or with no lists FAIL as they must,not run,not run,not run,not run,not run,3166275,not measured,ir_map_trace.rst
 decap_adopt2,make_adopt2 final repair round database (release 1.2) with flow/final_decaps.tcl: 95111 decaps placed and LOCKED (84699 decap_8 and 10412 decap_4; 1151311 um2; 3.518 nF estimated); none removed by the Metal1 check,do-6_report do-gds and finish-gds on 4 threads; signoff --only drc: PASS (0 markers; 2475 s),not timed,not timed,not timed,not measured,0 (signoff drc),3166275,not measured,decap_final_fill.rst
+read_zero,make_r13c's last repair round database (eco/6_1_fill.odb as eco/rounds.odb); flow/final_read.sh with ECO_ITERATIONS=0 on 4 threads,final read: 9 misses (bank_ram2 A_ADDR[6] 0.623 ns and bank_ram3 A_DIN[13] 0.609 ns slew; hist_ram B_DOUT[10] 66.04 fF; slow corner; func bist shift) printed and repaired.odb written in 71 s,not timed,not timed,not timed,not measured,not run,not measured,not measured,final_read.rst
+iter_r13c,make_r13c's last repair round database; final read and ECO_ITERATIONS=2 on 4 threads,iteration 1: slow round buffered the 3 pins (77 cells; 92 nets); fast func and shift rounds 0 cells; read iter1 and iter2 no miss; 70 min,+0.18 (slow func read),not timed,+0.03 (fast func read),not measured,not run,not measured,not measured,final_read.rst
+iter_r13c_signoff,iter_r13c's repaired.odb as eco/6_final.odb; signoff run --only electrical,slack -j 4,PASS slack 57 of 57 and electrical 28 of 28 (544 s),+0.177 (signoff),not timed,+0.030 (signoff),not measured,not run,not measured,not measured,final_read.rst
+fast_fix_limits,make_r13c's slow_fix.odb; fast_fix round with flow/macro_limits.tcl on 4 threads (stopped after the repair step),132 cells changed and no SRAM pin buffered (no SRAM net changed its pins),not timed,not timed,not timed,not measured,not run,not measured,not measured,final_read.rst
+macro_limits_bad,make_r13c's slow_fix.odb with a delay cell 200 um from bank_ram2 A_ADDR[6]; tests/macro_limits_bad.tcl,PASS: the pin (0.531 ns at fast) buffered and no other SRAM pin,not timed,not timed,not timed,not measured,not run,not measured,not measured,final_read.rst
