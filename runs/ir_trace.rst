@@ -30,7 +30,10 @@ Findings
   explain the sign-off's lower figures.
 - Layer values. The sign-off command sets each layer's sheet resistance
   and each via's resistance; its values equal those of the platform's
-  technology LEF, which the script's session uses.
+  technology LEF. This trace took the script's session to use the same
+  values, which was wrong: its solver took the estimator's signal-wire
+  values instead (Metal1 ten times the kit's, the vias a tenth), as run
+  ``ir_trace_layers`` later showed (runs/ir_map_trace.rst).
 - Load. The sign-off command charges 61,620 instances with 64.29 mW in all
   on each net, 10.93 mW of it in the seven SRAMs and none in the pads,
   against 74.5 mW in the script. Its 119.6 mW power figure is therefore not

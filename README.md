@@ -169,17 +169,20 @@ These weaknesses stand:
   (runs/model_compare.rst).
 - Mutants pass exactly at the bars; the ten survivors are judged one by one
   in runs/mutants.rst.
-- `scripts/ir_map.py` and sign-off read the drop differently (VSS 0.61%
-  against 0.308%). Run `ir_load` found the two loads spread alike, but the
-  script's own grid session reads VDD 3.29% and VSS 2.16% at full load when
-  each instance's power is given directly, as the sign-off command gives
-  it, against 0.50% and 0.61% when the solver takes it from the activity.
-  The per-instance drop is about four times the other at every node. A
-  hand estimate of the grid gives a few millivolts, which sides with
-  sign-off's 4.67 mV and the map's 5.97 mV, but why the solver's two ways
-  of taking the load differ was not found, so the project's drop figures
-  rest on the sign-off command's IR check, and the map is a picture of
-  where the drop lies (runs/ir_trace.rst).
+- The IR map (`scripts/ir_map.py`) solved the grid at the platform's
+  signal-wire layer values (Metal1 1.367 against the kit's 0.135 ohm per
+  square, vias 2 against 20 ohm per cut), which made millivolt steps of
+  small rail changes. So its VDD figure doubled from 0.48% on release 1.2 to
+  0.93% on the first 1.3 candidate while sign-off's moved from 0.383% to
+  0.417%; the decaps, the spares and the load were ruled out. Sign-off's
+  figures are the right ones. The map now takes the kit's values from the
+  technology LEF and fails unless the solver prints them back: it reads
+  0.25% and 0.29% on the two databases, and fed at the bond pads as sign-off
+  feeds, it matches sign-off within 1% per milliwatt (runs/ir_map_trace.rst,
+  runs `ir_trace_adopt2_kit`, `ir_trace_r13c_kit`, `ir_trace_r13c_pin`). The
+  earlier per-instance reading of run `ir_load` (VDD 3.29%) was not repeated
+  at the kit's values, and the steps in the solver's rail model were not
+  traced into its source.
 
 ## Layout of the repository
 
