@@ -73,7 +73,7 @@ the row says otherwise.
 | Hold in every mode at slow, typical and fast | no negative slack | worst +0.026 ns (func, bist and shift, fast; release 1.1: +0.053 ns) | sign-off slack | met |
 | Port registers, clock pin slew | within 0.5 ns (1.2 ns in shift); 150 ps at the typical corner | 0.322 ns (`bus_data[14]`, slow); 1.129 ns in shift; 64.1 ps; 21 of 21 items | sign-off clocks | met |
 | Slew, capacitance, fanout | Liberty's limits | 28 of 28 items | sign-off electrical | met |
-| Static IR drop | 1.6% at full load (2% per rail at 1.25 times full load) | VDD 4.60 mV (0.383%), VSS 3.63 mV (0.302%) at full load (119.3 mW), so 0.48% and 0.38% at 1.25 times; `scripts/ir_map.py` reads VDD 0.48% and VSS 0.50% (0.60% and 0.62% at 1.25 times) at 74.3 mW, but its session read 3.29% on VDD with the load given per instance on release 1.1 (Open items) | sign-off ir; `scripts/ir_map.py` | met at sign-off |
+| Static IR drop | 1.6% at full load (2% per rail at 1.25 times full load) | VDD 4.60 mV (0.383%), VSS 3.63 mV (0.302%) at full load (119.3 mW), so 0.48% and 0.38% at 1.25 times; `scripts/ir_map.py` read VDD 0.48% and VSS 0.50% at 74.3 mW at the platform's signal-wire layer values, and reads 0.25% and 0.23% at the kit's (run `ir_trace_adopt2_kit`, Open items) | sign-off ir; `scripts/ir_map.py` | met at sign-off |
 | DRC with density, LVS | clean | DRC clean (3 of 3 items), LVS clean (26 of 26 items) | sign-off drc, lvs | met |
 | Routing, antennas, equivalence, RTL check | clean, proved | every item passed | sign-off routing, antenna, equiv, rtl | met |
 | Idle and partial standard-cell power | at most 15% and 55% of full load | idle 4.8%, partial 53.3% of 58.84 mW with the shared 2,048-sample sweep (58.6% with 1,024-sample sweeps in run `make_signoff2`) | `scripts/power_workloads.py` | met |
