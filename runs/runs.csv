@@ -106,3 +106,4 @@ iter_r13c,make_r13c's last repair round database; final read and ECO_ITERATIONS=
 iter_r13c_signoff,iter_r13c's repaired.odb as eco/6_final.odb; signoff run --only electrical,slack -j 4,PASS slack 57 of 57 and electrical 28 of 28 (544 s),+0.177 (signoff),not timed,+0.030 (signoff),not measured,not run,not measured,not measured,final_read.rst
 fast_fix_limits,make_r13c's slow_fix.odb; fast_fix round with flow/macro_limits.tcl on 4 threads (stopped after the repair step),132 cells changed and no SRAM pin buffered (no SRAM net changed its pins),not timed,not timed,not timed,not measured,not run,not measured,not measured,final_read.rst
 macro_limits_bad,make_r13c's slow_fix.odb with a delay cell 200 um from bank_ram2 A_ADDR[6]; tests/macro_limits_bad.tcl,PASS: the pin (0.531 ns at fast) buffered and no other SRAM pin,not timed,not timed,not timed,not measured,not run,not measured,not measured,final_read.rst
+ci16,CI of commit 20e7766 (clean clone; empty HOME; TAPEOUT_FLOW on in placement with the corner-scaled layer values),ci: 7 of 7 steps passed in 13.1 min (floorplan check; gating share 95.0% with the spares),not timed,not timed,not timed,not measured,not routed,3166275,not measured,make_r13d.rst
