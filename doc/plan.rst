@@ -416,8 +416,8 @@ those of release 1.2. ``TAPEOUT_FLOW`` in the flow settings turns on (1) the
 spares, the decaps, the repair after global route with layer values scaled
 to each corner, and the final read and extra iterations of the repair
 rounds. With 0 the flow builds the layout of release 1.2. The switch was
-named ``TAPEOUT_CELLS`` while it covered the two kinds of cell only. It
-stays 0 on the main line until a clean run with it on passes sign-off.
+named ``TAPEOUT_CELLS`` while it covered the two kinds of cell only. It is
+1 from release 1.3 (run ``make_r13d``) on.
 
 Spare cells stand in clusters of one kit, 13 cells in two rows. The kit is
 listed below, and every input is tied to the cluster's own tie-low cell,
