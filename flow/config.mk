@@ -56,7 +56,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_supplies.tcl
 # each corner, and the repair rounds end on a final read, extra iterations
 # and the locked decaps (flow/eco.mk). With 0, the flow builds the layout of
 # release 1.2.
-export TAPEOUT_FLOW ?= 0
+export TAPEOUT_FLOW ?= 1
 
 # Placement
 export PLACE_DENSITY = 0.60
