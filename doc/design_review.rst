@@ -184,16 +184,18 @@ changed.
    ===  ===================================================  ========  ==================================================  ===================================================
    No.  Failing case                                         Severity  Fix                                                 Covered by
    ===  ===================================================  ========  ==================================================  ===================================================
-   23   Decaps in the final fill before the last repair      high      The final read and any extra iterations come        the rounds log and the read after the decaps of
-        round leave gaps of five sites or fewer, so an                 before the decaps, and a read after them confirms   the release run (ROW23)
+   23   Decaps in the final fill before the last repair      high      The final read and any extra iterations come        run ``make_r13d``: the read after the rounds and
+        round leave gaps of five sites or fewer, so an                 before the decaps, and a read after them confirms   the read after the 93,284 decaps both found no
+                                                                                                                           miss, and no round ran after the decaps
         extra round's 8- to 13-site buffers land in a                  without repair
         distant gap or fail legalization
    24   A lone extra slow round cannot see fast or shift     high      Extra work is counted in whole iterations (slow     run ``iter_r13c`` on run ``make_r13c``'s
         hold, and a lone fast hold round cannot see the                round at the listed pins, fast hold rounds in       database: the read lists the three pins, one
         slow slew limit (``hold21573`` on ``bank_ram2``                ``func`` and ``shift``, read in every mode at       iteration repairs them, and ``signoff run --only
-        ``A_ADDR[6]``: 0.210 ns at fast, 0.623 ns at slow)             every corner); the fast rounds hold SRAM pins on    electrical,slack`` on the result ROW24;
-                                                                       changed nets to the fast-corner equivalents of      ``tests/macro_limits_bad.tcl`` (run
-                                                                       the slow limits                                     ``macro_limits_bad``)
+        ``A_ADDR[6]``: 0.210 ns at fast, 0.623 ns at slow)             every corner); the fast rounds hold SRAM pins on    electrical,slack`` passes on the result (run
+                                                                       changed nets to the fast-corner equivalents of      ``iter_r13c_signoff``);
+                                                                       the slow limits                                     ``tests/macro_limits_bad.tcl`` (run
+                                                                                                                           ``macro_limits_bad``)
    25   Stopping the flow at the iteration count leaves no   medium    At the count the flow prints the misses and goes    run ``read_zero``: with ``ECO_ITERATIONS=0`` on
         final database, GDS or sign-off report                         on to the decaps, the GDS and sign-off              the same database the read lists the three pins
                                                                                                                            in three modes and the flow goes on
@@ -202,8 +204,9 @@ changed.
         be known only at the end of a five-hour run                    release 1.2's signed-off database first             the sign-off command clean (0 markers);
                                                                                                                            ``tests/final_decaps_bad.sh``: a Metal1 probe
                                                                                                                            wire removes the decaps it crosses
-   27   The layer-value paragraph compared the trial with    low       The paragraph quotes -0.009 and +1.00 ns on the     the release run's routed flow database, worst
-        another database's -1.164 ns and hid that the                  same database and the remaining gap                 ``u_interp_b`` end point (ROW27)
+   27   The layer-value paragraph compared the trial with    low       The paragraph quotes -0.009 and +1.00 ns on the     run ``make_r13d``'s routed flow database:
+        another database's -1.164 ns and hid that the                  same database and the remaining gap                 ``u_interp_b`` at +0.997 ns, the five nets at
+                                                                                                                           0.84 to 1.33 times the scaled values
         scaled values stay 16 to 27% light on the traced
         nets
    ===  ===================================================  ========  ==================================================  ===================================================

@@ -107,3 +107,8 @@ iter_r13c_signoff,iter_r13c's repaired.odb as eco/6_final.odb; signoff run --onl
 fast_fix_limits,make_r13c's slow_fix.odb; fast_fix round with flow/macro_limits.tcl on 4 threads (stopped after the repair step),132 cells changed and no SRAM pin buffered (no SRAM net changed its pins),not timed,not timed,not timed,not measured,not run,not measured,not measured,final_read.rst
 macro_limits_bad,make_r13c's slow_fix.odb with a delay cell 200 um from bank_ram2 A_ADDR[6]; tests/macro_limits_bad.tcl,PASS: the pin (0.531 ns at fast) buffered and no other SRAM pin,not timed,not timed,not timed,not measured,not run,not measured,not measured,final_read.rst
 ci16,CI of commit 20e7766 (clean clone; empty HOME; TAPEOUT_FLOW on in placement with the corner-scaled layer values),ci: 7 of 7 steps passed in 13.1 min (floorplan check; gating share 95.0% with the spares),not timed,not timed,not timed,not measured,not routed,3166275,not measured,make_r13d.rst
+make_r13d,release 1.3: TAPEOUT_FLOW on (spares; corner-scaled layer values; final read and iterations; decaps of the final fill); commit 327a2d7,make signoff from a clean checkout on 8 threads: SIGNOFF PASS 28 passed; every own script passed; final read no miss (no iteration); 93284 decaps; repair rounds 2 h 34 min and 2344 cells,+0.262 (signoff; +0.594 at slow),0,+0.027 (signoff),not measured,0 (signoff drc),3166275,943501 (signoff cell area),make_r13d.rst
+reads_base,routed flow databases (base/6_final.odb) of make_adopt2; make_r13c and make_r13d; flow/final_read.sh before any repair round,setup slow -1.16 / -0.19 / -0.22 ns; hold fast +0.01 / -0.03 / -0.02 ns; slew and load misses 194 / 70 / 47,-0.22 (make_r13d slow),not timed,-0.02 (make_r13d fast),not measured,not run,3166275,not measured,make_r13d.rst
+trace_interp_b_r13d,make_r13d's routed flow database with its slow extraction; scripts/trace_path.tcl on 2 threads,u_interp_b worst end point part_low[22] +0.997 ns (placement estimates +4.067; routes at the nominal layer values +1.248); five detoured nets 0.84 to 1.33 times the scaled layer values,+0.997 (u_interp_b),not timed,not timed,not measured,not run,3166275,not measured,make_r13d.rst
+compare_r13d,make_adopt2's and make_r13d's signed-off databases on their sign-off SPEF; scripts/compare_paths.py on 3 threads,slow setup +0.464 ns (u_interp_b +0.691; u_resample_gen +0.873); typical -0.112 and fast -0.056 ns; bank groups within 0.1 ns; shift hold at slow -0.058 ns,+0.594 (slow),not timed,+0.027 (fast),not measured,not run,3166275,not measured,compare_paths_r13d.rst
+grid_current_r13d,make_r13d's sign-off grid analysis and final database; scripts/grid_current.py --temperature 105 (step of signoff_all),PASS: 26 items within their limits; 10 unchecked (pads); worst VSS Metal1 0.677 of 1.385 mA/um (49%),not timed,not timed,not timed,not measured,not run,3166275,not measured,grid_current_r13d.rst
