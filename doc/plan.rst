@@ -501,7 +501,11 @@ decaps hold a capacitance C_d against the switched C_s, a cycle's charge
 drawn from them alone drops the core supply by about 1.2 V x C_s / (C_s +
 C_d), before the grid recharges them. The decap amount is what the free sites
 take after the Metal1 check rather than a target capacitance, and it is
-measured on the signed-off database (``make decap-amount``).
+measured on the signed-off database (``make decap-amount``). On release
+1.3's (run ``make_r13d``) that is 93,284 decaps on 1,129,027 um2, estimated
+at 3.45 nF, or 7.7 times the switched 0.447 nF, so a cycle's charge drawn
+from the decaps alone would droop the core supply by about 138 mV before
+the grid recharges them.
 
 The repair rounds judge the nets that they change on global-route
 estimates, which read up to 1.26 times low on slew and 1.48 times low on
