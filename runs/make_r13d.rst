@@ -187,6 +187,17 @@ traced. The decaps' supply pins, which the first candidate had in other
 places, are one suspect, as they were for the IR map's rail steps
 (runs/ir_map_trace.rst).
 
+The hand-off views were written from the run's database while the release
+bars ran (``make handoff HANDOFF_DIR=build/flow/handoff_early``, 12 views,
+291 MB), read back (``check_views: PASS, 12 views read back``) and compared
+with flat timing (``compare_models: PASS``, largest difference 0.0445 ns on
+``out_data[7]`` hold at the slow corner; run ``model_compare_r13d``).
+
+``signoff run signoff/ofdr_chip.toml -D flow=build/flow --release -j 6`` in
+the same clone, started once the recorded sign-off had ended, printed
+``SIGNOFF PASS ofdr_chip: 29 passed; not applicable: lock, frozen, rebuilt,
+levels, faults``, with ``record`` 20 of 20 items, in 42 min.
+
 Not checked
 -----------
 

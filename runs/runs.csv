@@ -112,3 +112,5 @@ reads_base,routed flow databases (base/6_final.odb) of make_adopt2; make_r13c an
 trace_interp_b_r13d,make_r13d's routed flow database with its slow extraction; scripts/trace_path.tcl on 2 threads,u_interp_b worst end point part_low[22] +0.997 ns (placement estimates +4.067; routes at the nominal layer values +1.248); five detoured nets 0.84 to 1.33 times the scaled layer values,+0.997 (u_interp_b),not timed,not timed,not measured,not run,3166275,not measured,make_r13d.rst
 compare_r13d,make_adopt2's and make_r13d's signed-off databases on their sign-off SPEF; scripts/compare_paths.py on 3 threads,slow setup +0.464 ns (u_interp_b +0.691; u_resample_gen +0.873); typical -0.112 and fast -0.056 ns; bank groups within 0.1 ns; shift hold at slow -0.058 ns,+0.594 (slow),not timed,+0.027 (fast),not measured,not run,3166275,not measured,compare_paths_r13d.rst
 grid_current_r13d,make_r13d's sign-off grid analysis and final database; scripts/grid_current.py --temperature 105 (step of signoff_all),PASS: 26 items within their limits; 10 unchecked (pads); worst VSS Metal1 0.677 of 1.385 mA/um (49%),not timed,not timed,not timed,not measured,not run,3166275,not measured,grid_current_r13d.rst
+model_compare_r13d,make_r13d's hand-off views (12 views; 291 MB; check_views PASS) written into build/flow/handoff_early beside the release bars; scripts/compare_models.py,PASS: every port within 0.050 ns of flat timing at slow; typ and fast; largest +0.0445 ns (out_data[7] hold; slow),not timed,not timed,not timed,not measured,not run,3166275,not measured,make_r13d.rst
+release_r13d,make_r13d's clone after its recorded sign-off; signoff run --release -j 6,SIGNOFF PASS 29 passed (record 20 of 20) in 42 min,+0.262 (signoff),0,+0.027 (signoff),not measured,0 (signoff drc),3166275,943501,make_r13d.rst

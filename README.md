@@ -8,48 +8,43 @@ optical-frequency grid with Farrow interpolators. Resampled pairs leave on a
 16-bit bus with a forwarded clock. The chip is built flat in IHP SG13G2 with
 79 pads and seven SRAM macros, on a die of 2,240 x 2,840 um.
 
-**Sign-off: SIGNOFF PASS. Release 1.2: design and flow of commit b0f753a.**
-Run `make_adopt2` (runs/make_adopt.rst) is `make signoff` from a clean
-checkout of commit b0f753a with an empty `HOME`, on 8 threads, run once from
-start to end: it printed `SIGNOFF PASS ofdr_chip: 28 passed; not applicable:
-lock, frozen, rebuilt, levels, faults, record`, and every one of the
-project's own scripts passed on its database. In the same clone,
-`signoff run --release` printed `SIGNOFF PASS ofdr_chip: 29 passed`, and the
-hand-off views were written and read back; run `model_compare_adopt2` then
-compared their timing models with flat timing.
+**Sign-off: SIGNOFF PASS. Release 1.3: design and flow of commit 327a2d7.**
+Run `make_r13d` (runs/make_r13d.rst) is `make signoff` from a clean checkout
+of commit 327a2d7 with an empty `HOME`, on 8 threads, run once from start to
+end: it printed `SIGNOFF PASS ofdr_chip: 28 passed; not applicable: lock,
+frozen, rebuilt, levels, faults, record`, and every one of the project's own
+scripts passed on its database. In the same clone, `signoff run --release` printed
+`SIGNOFF PASS ofdr_chip: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults` (record 20 of 20), and the hand-off views were written and read back and their
+timing models compared with flat timing.
 
-**Release 1.3 is not signed off.** It adds spare cells, locked decaps and a
-check of the grid's current density to the layout of release 1.2 (doc/plan.rst,
-Spare cells, decoupling capacitance and grid current). Its candidate run,
-`make_r13c` (`make signoff` from a clean checkout of commit 2137500, which
-turns `TAPEOUT_CELLS` on), printed `SIGNOFF FAIL ofdr_chip (not signed off):
-27 passed; failed: electrical`: two SRAM inputs over their slew limit
-(0.623 and 0.609 ns against 0.595) and one SRAM output over its load limit
-(66.0 against 64 fF) at the slow corner. Everything else passed, setup and
-hold with more room than release 1.2 at the slow corner (runs/make_r13.rst).
-So `TAPEOUT_CELLS` stays 0 on the main line, and `make signoff` still builds
-the layout of release 1.2. With it at 0, the flow of the final commit runs
-the same tool commands as commit b0f753a, but `make signoff` of the final
-commit was not run again: it adds the prerequisites check first and the grid
-current step last, which were run on their own on the databases of runs
-`make_adopt2` and `make_r13c`. The spare, decap and grid-current steps, and the
-checks that know the spares, run in CI's placement and with
-`make signoff TAPEOUT_CELLS=1`.
+Release 1.3 adds spare cells, decaps and a check of the grid's current
+density to the layout of release 1.2 (doc/plan.rst, Spare cells, decoupling
+capacitance and grid current). Commit 327a2d7 turns `TAPEOUT_FLOW` on, which
+also scales the layer values of the repair after global route to each
+corner and ends the repair rounds on a final read of every mode at every
+corner, with whole extra iterations for any miss. The first candidate
+(commit 2137500, run `make_r13c`) failed sign-off on three SRAM pins; the
+final read, proven on that candidate's database, finds and repairs them
+(runs/final_read.rst). On the main line `TAPEOUT_FLOW` is now 1 as well,
+so `make signoff` builds the layout of release 1.3, and `make signoff
+TAPEOUT_FLOW=0` builds that of release 1.2.
 
 | Release | Design and flow | Run | Sign-off | What changed |
 | --- | --- | --- | --- | --- |
 | 1.0 | commit 0987851 | `make_release3` | SIGNOFF PASS, 28 passed; release bars 29 passed | first release |
 | 1.1 | commit 2cd1899 | `make_converge` | SIGNOFF PASS; release bars 29 passed | repair after global route on layer values fitted to the extraction |
 | 1.2 | commit b0f753a | `make_adopt2` | SIGNOFF PASS, 28 passed; release bars 29 passed | wire channel east of the bank block, firm root gates, clock fanout cap |
-| 1.3 candidate | commit 2137500, in the main line's history through merge 43ce149; its flow is the main line's with `TAPEOUT_CELLS=1` | `make_r13c` | SIGNOFF FAIL, 27 passed; electrical: three SRAM pins at the slow corner | spare cells, locked decaps, grid current check |
+| 1.3 first candidate | commit 2137500 (decaps before detailed routing, no final read) | `make_r13c` | SIGNOFF FAIL, 27 passed; electrical: three SRAM pins at the slow corner | spare cells, locked decaps, grid current check |
+| 1.3 | commit 327a2d7, in the main line's history through merge 70c2fe8, which changes no file; the main line's flow files equal its own | `make_r13d` | SIGNOFF PASS, 28 passed; release bars 29 passed | spare cells, decaps after the repair rounds, final read with extra iterations, corner-scaled layer values |
 
 The records of each release follow its design commit on the main line.
-`make signoff` on a later commit builds the layout of release 1.2, the newest
+`make signoff` on a later commit builds the layout of release 1.3, the newest
 signed-off release in the table.
 
-<img src="runs/routed.png" width="360" alt="routed ofdr_chip">
+<img src="runs/make_r13d_routed.png" width="360" alt="routed ofdr_chip">
 
-The routed core (run `make_adopt2`): `hist_ram` on the north edge, the four
+The routed core (run `make_r13d`): `hist_ram` on the north edge, the four
 corrector banks in the middle, 60 um clear of the core's east edge, with the
 root clock gates between the pairs,
 `align_ram` at the west and `obuf_ram` at the south-east, inside the pad
@@ -58,7 +53,7 @@ shows them.
 
 ## Targets and results
 
-Figures come from run `make_adopt2` (commit b0f753a, runs/make_adopt.rst),
+Figures come from run `make_r13d` (commit 327a2d7, runs/make_r13d.rst),
 from its sign-off run and from the project's scripts on its database, unless
 the row says otherwise.
 
@@ -69,86 +64,62 @@ the row says otherwise.
 | Testbench on RTL and both netlists | 12 runs pass | 16 of 16 bench items; gatesim 24 of 24 | sign-off bench and gatesim | met |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | sign-off coverage | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20, exactly at the bars (runs/mutants.rst) | sign-off mutants | met |
-| Setup in every mode at slow, typical and fast | no negative slack | worst +0.130 ns (func and bist, slow); +0.505 ns at typical, +0.318 ns at fast (release 1.1: +0.249 ns) | sign-off slack | met |
-| Hold in every mode at slow, typical and fast | no negative slack | worst +0.026 ns (func, bist and shift, fast; release 1.1: +0.053 ns) | sign-off slack | met |
-| Port registers, clock pin slew | within 0.5 ns (1.2 ns in shift); 150 ps at the typical corner | 0.322 ns (`bus_data[14]`, slow); 1.129 ns in shift; 64.1 ps; 21 of 21 items | sign-off clocks | met |
+| Setup in every mode at slow, typical and fast | no negative slack | +0.594 ns at slow, +0.394 ns at typical, worst +0.262 ns at fast (func and bist; release 1.2: +0.130, +0.505 and +0.318 ns) | sign-off slack | met |
+| Hold in every mode at slow, typical and fast | no negative slack | worst +0.027 ns (func, bist and shift, fast; release 1.2: +0.026 ns) | sign-off slack | met |
+| Port registers, clock pin slew | within 0.5 ns (1.2 ns in shift); 150 ps at the typical corner | 1.168 ns in shift; 53.3 ps; 21 of 21 items | sign-off clocks | met |
 | Slew, capacitance, fanout | Liberty's limits | 28 of 28 items | sign-off electrical | met |
-| Static IR drop | 1.6% at full load (2% per rail at 1.25 times full load) | VDD 4.60 mV (0.383%), VSS 3.63 mV (0.302%) at full load (119.3 mW), so 0.48% and 0.38% at 1.25 times; `scripts/ir_map.py` read VDD 0.48% and VSS 0.50% at 74.3 mW at the platform's signal-wire layer values, and reads 0.25% and 0.23% at the kit's (run `ir_trace_adopt2_kit`, Open items) | sign-off ir; `scripts/ir_map.py` | met at sign-off |
+| Static IR drop | 1.6% at full load (2% per rail at 1.25 times full load) | VDD 4.93 mV (0.411%) at full load (120.6 mW), so 0.51% at 1.25 times; `scripts/ir_map.py` at the kit's layer values reads VDD 0.29% and VSS 0.23% (0.36% and 0.29% at 1.25 times) at 75.7 mW (Open items) | sign-off ir; `scripts/ir_map.py` | met at sign-off |
+| Grid current density | the kit's limits | worst part 49% (VSS Metal1, 0.677 of 1.385 mA/um) of the 105 C limit; 125 C and the supply pads unchecked, since the kit gives no limit there (Open items) | `make grid-current` | met at 105 C |
+| Spares and decaps | spares within about 110 um of every point; decaps derived from the switched charge | 110 clusters of 1,430 cells, every point within 108.1 um; 93,284 decaps (1,129,027 um2, all LOCKED), estimated 3.45 nF, 7.73 times the 0.447 nF switched in one cycle | floorplan check, `make decap-amount` | met |
 | DRC with density, LVS | clean | DRC clean (3 of 3 items), LVS clean (26 of 26 items) | sign-off drc, lvs | met |
 | Routing, antennas, equivalence, RTL check | clean, proved | every item passed | sign-off routing, antenna, equiv, rtl | met |
-| Idle and partial standard-cell power | at most 15% and 55% of full load | idle 4.8%, partial 53.3% of 58.84 mW with the shared 2,048-sample sweep (58.6% with 1,024-sample sweeps in run `make_signoff2`) | `scripts/power_workloads.py` | met |
-| Clock gating | at least 90% of flops | 97.0% of 5,381 | `scripts/gating_share.py` | met |
+| Idle and partial standard-cell power | at most 15% and 55% of full load | idle 4.8%, partial 53.4% of full load with the shared 2,048-sample sweep | `scripts/power_workloads.py` | met |
+| Clock gating | at least 90% of flops | 95.0% of 5,491 (the 110 spare flip-flops count as ungated; release 1.2: 97.0% without spares) | `scripts/gating_share.py` | met |
 | Scan shift through every chain | all chains | 8 chains of 672 to 673 flops shift, load, capture and unload exactly | `scripts/scan_shift.py` | met |
 | Memory BIST on the final netlist | all seven macros pass; a planted fault is reported | BIST_RESULT 0x100 clean, exactly bit 5 with a stuck bit in `bank_ram2` | `scripts/bist_netlist.py` | met |
 | No control output unknown after reset | four-state simulation | every control output 0 or 1 from cycle 3 | `scripts/four_state.py` | met |
 | `irq` two-cycle path | proved | proved by k-induction (run `irq_proof`) | `make irq-proof` | met |
-| Hand-off views | written and read back | 12 views (306 MB) written by `make handoff` from run `make_adopt2`'s database and read back by `make check-views` (PASS): GDS, LEF, netlist, Liberty and SPEF at slow, typical and fast, three SDC; `out_clk` arcs of the inverted edges only. Liberty models within 0.045 ns of flat timing at every port but `rst_n`, without the derates, which the models leave out (run `model_compare_adopt2`, runs/model_compare.rst) | `make handoff`, `make check-views`, `make compare-models` | met |
+| Hand-off views | written and read back | 12 views (291 MB) written by `make handoff` from run `make_r13d`'s database and read back by `make check-views` (PASS): GDS, LEF, netlist without the decaps, Liberty and SPEF at slow, typical and fast, three SDC; `out_clk` arcs of the inverted edges only. Liberty models within 0.045 ns of flat timing at every port but `rst_n`, without the derates, which the models leave out (run `model_compare_r13d`) | `make handoff`, `make check-views`, `make compare-models` | met |
 | Planned size | first synthesis at TAPS = 3, about 47,400 logic cells (first estimate about 32,000) | 47,375 logic cells after synthesis (doc/plan.rst, Sizing) | synthesis | met |
 
 The IR map at full load is `runs/ir_map.png`, the pad map `runs/pad_map.png`
 and the workload power table `runs/power_workloads.rst`, all from run
-`make_adopt2`. The package and board view of the chip is
+`make_r13d`. The package and board view of the chip is
 doc/integration.rst.
 
 ## Open items
 
-Nothing is open at sign-off of release 1.2; `signoff/pending` is empty.
+Nothing is open at sign-off of release 1.3; `signoff/pending` is empty.
 These weaknesses stand:
 
-- Release 1.3 (spare cells, decaps, grid current) is not signed off. Its
-  candidate run `make_r13c` failed the electrical check on two SRAM input
-  slews (`bank_ram2` `A_ADDR[6]` 0.623 ns, `bank_ram3` `A_DIN[13]` 0.609 ns,
-  limit 0.595) and one SRAM output load (`hist_ram` `B_DOUT[10]` 66.0 fF,
-  limit 64) at the slow corner. The last slow round had read all three
-  inside its margins, so the margins did not bound the round's estimate
-  error, as the next item warns. A second extraction inside that round, or a
-  round after `fast_fix` that checks the SRAM pins on a fresh extraction,
-  would fix it at the cause. It needs a new clean run of about five hours,
-  since the repair rounds took 3 h 55 min with the decaps in (1 h 53 min in
-  release 1.2) and changed 5,230 cells against 2,718 (runs/make_r13.rst).
-  Only this one attempt at release 1.3 was run.
-- The ECO still runs nine rounds. Three changes went at the cause of the
-  long-net misses: the repair after global route on layer values fitted to
-  the extraction (release 1.1: setup at the first round's start from -5.24
-  to -0.38 ns), the wire channel east of the bank block (release 1.2: nets
-  over 1,000 um longer than their half-perimeter from 32 to 2, wire from
-  2.57 to 2.44 m), and hold repaired to the rounds' margin at the clock tree
-  (trial `hm10`, not adopted). The rounds still fix classes: the fast
-  corner's hold, the port clocks and the SRAM inputs.
-- Release 1.2's routed flow database started the rounds with a setup miss
-  of -1.164 ns in `u_interp_b`. Run `trace_interp_b` traced it to five nets
-  routed 3.3 to 4.1 times their half-perimeter round `u_align_ram`, which
-  placement estimates cannot see, and to capacitance per micron that the
-  repair after global route underestimates, since its layer values are
-  nominal and the slow corner takes 1.12 times nominal. It recurs on the
-  release 1.3 candidate at -0.009 ns. Trial `rc_corner` scales the layer
-  values to the corner and routes the path at +1.00 ns (runs/rc_corner.rst,
-  `flow/trials/rc_corner`); it is not in any release and has not been
-  through the repair rounds.
-- The grid's current density is checked against the kit's limits at 105 C
-  (worst part 18% on release 1.2, 23% on the 1.3 candidate), the only limits
-  the kit gives. At 125 C it is unchecked, and the supply pads' currents
-  (up to 25 mA) are unchecked, since the kit gives no pad rating.
-- Release 1.2 meets setup and hold with about half the room of release 1.1
-  (+0.130 against +0.249 ns, +0.026 against +0.053 ns). The paths of
-  release 1.1 cannot be compared, since its database was not kept. Against
-  the release 1.3 candidate, `scripts/compare_paths.py` gives the worst slack
-  of each unit in every mode and corner (runs/compare_paths_r13.rst): the
-  candidate gains 0.048 ns of setup and 0.005 ns of hold at the worst
-  corners, while the units beside the banks lose up to 1.5 ns of their room.
-- The margins of the last slow round (SRAM outputs over 56 of 64 fF, nets
-  over 270 of 300 fF, pins over 2.25 of 2.507 ns, SRAM inputs over 0.45 of
-  0.5 ns) were set from the misses of trial runs. Run `eco_margins`
-  measured them: the rounds' extraction equals sign-off's byte for byte,
-  and the rounds after `slow_fix` move slew by 1% and load by 7% at most,
-  but the round's own session reads the nets it changes up to 1.26 times
-  low on slew and 1.48 times low on load near the limits (a buffer read at
-  194 fF drove 287 fF at sign-off). The margins held on release 1.1 because
-  the largest errors fell on pins with room, not because they bound the
-  error (measured on release 1.1, not on release 1.2). On the release 1.3
-  candidate they did not hold. A second extraction inside the round would
-  fix it at the cause and was not built (runs/eco_margins.rst). The bus hold at the slow corner
-  rests on delay cells placed by the rounds.
+- The repair rounds still run nine rounds, and the final read decides
+  whether they are done. In run `make_r13d` it found no miss, so the extra
+  iterations were never needed on a clean run. They were proven only on the
+  first candidate's database (runs/final_read.rst), where one iteration
+  repaired its three SRAM pins in 70 min on 4 threads. The rounds' own
+  margins still do not bound their estimate error (runs/eco_margins.rst);
+  the read is what bounds it now.
+- The rounds of run `make_r13d` changed 2,344 cells, fewer than release
+  1.2's 2,718, but took 2 h 34 min against 1 h 50 min. `slow_func` and
+  `slow_fix` took about twice their time in release 1.2, which was not
+  traced (runs/make_r13d.rst).
+- With the corner-scaled layer values the routed flow database reaches the
+  rounds with `u_interp_b` at +0.997 ns (release 1.2: -1.164 ns), but on the
+  five traced nets round `u_align_ram` the extraction still reads 0.84 to
+  1.33 times the scaled values (runs/make_r13d.rst).
+- The fast rounds' SRAM pin limits and the decaps' Metal1 check acted on
+  nothing in run `make_r13d`; each has been seen to act only on a spoilt
+  database (`tests/macro_limits_bad.tcl`, `tests/final_decaps_bad.sh`). The
+  limits look only at nets whose pins a round changed, not at nets whose
+  cells it moved.
+- The grid's current density is checked against the kit's limits at 105 C,
+  the only limits the kit gives. At 125 C it is unchecked, and the supply
+  pads' currents are unchecked, since the kit gives no pad rating.
+- The decaps' capacitance is an estimate from their gate oxide area only.
+- Release 1.3 meets setup at the slow corner with +0.594 ns against release
+  1.2's +0.130, but loses 0.112 and 0.056 ns at the typical and fast corners
+  and 0.058 ns of shift-mode hold at the slow one
+  (runs/compare_paths_r13d.rst).
 - The layer values of the repair after global route are a fit to the
   extraction of one routed database. Their resistance (0.431 to 0.442
   ohm/um) lies within 2% of the kit's 0.088 ohm per square at the least
@@ -162,11 +133,9 @@ These weaknesses stand:
   keeps the frozen gating, whose partial load is within the limit
   (runs/gating_synth.rst).
 - The Liberty models leave out the 5% derates (up to 0.45 ns of input
-  setup at the slow corner), read output hold from the latest path (up to
-  0.045 ns optimistic, 0.005 ns inside the comparison's tolerance; release
-  1.1's views missed it by 0.001 ns), and cannot express `rst_n`'s budget,
-  which ignores clock latency. The integration notes give these margins
-  (runs/model_compare.rst).
+  setup at the slow corner), read output hold from the latest path, and
+  cannot express `rst_n`'s budget, which ignores clock latency. The
+  integration notes give these margins (runs/model_compare.rst).
 - Mutants pass exactly at the bars; the ten survivors are judged one by one
   in runs/mutants.rst.
 - The IR map (`scripts/ir_map.py`) solved the grid at the platform's
@@ -222,7 +191,7 @@ where `python3` is the interpreter that `$PYTHON` names (default `python3`).
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command, step by step with a summary: lock, design, bench, coverage and mutants; unit tests; the irq proof; the four-state simulation; synthesis and placement with the floorplan and clock-gating checks; the early sign-off run |
-| `make signoff` | from a clean checkout: flow to GDS, the nine ECO rounds, seal ring and fill, the full sign-off run and the project's own scripts, with a summary in `build/flow/signoff_all/summary.txt` |
+| `make signoff` | from a clean checkout: flow to GDS, the nine ECO rounds, and with `TAPEOUT_FLOW=1` the final read, up to `ECO_ITERATIONS` (2) extra iterations and the decaps; then seal ring and fill, the full sign-off run and the project's own scripts, with a summary in `build/flow/signoff_all/summary.txt` |
 | `make prerequisites` | the tools, Python modules, kit views and disk space that `make signoff` needs |
 | `make gds`, `make eco`, `make finish-gds` | the stages of `make signoff` one at a time |
 | `make grid-current`, `make decap-amount`, `make spare-table` | the grid's current density against the kit's limits, the decap count and capacitance, and the spare cell table, on the database of `make signoff` |
