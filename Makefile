@@ -33,6 +33,7 @@ irq-proof:
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/rev2.mk
 
 # Constraints and taps on the placed database
 signoff-early: place

@@ -128,10 +128,10 @@ not listed read 0 and ignore writes.
    =======  ===============  ======  ==============  ===================================================
    Address  Name             Access  Reset           Contents
    =======  ===============  ======  ==============  ===================================================
-   0x00     ``ID``           R       0x0FD20001      chip identifier
+   0x00     ``ID``           R       0x0FD20002      chip identifier; [3:0] layout revision
    0x01     ``CTRL``         RW      0x00000008      control bits (below)
    0x02     ``STATUS``       R/W1C   0               sticky status bits (below); write 1 to clear
-   0x03     ``IRQ_MASK``     RW      0               bit i enables ``STATUS`` bit i on ``irq``
+   0x03     ``IRQ_MASK``     RW      0               [6:0] bit i enables ``STATUS`` bit i on ``irq``
    0x04     ``WINDOW``       RW      64              [7:0] window length W, 16 to 128
    0x05     ``GAIN``         RW      64              [8:0] corrector gain, 256 = 1.0
    0x06     ``GRID``         RW      0x100000        [23:0] grid step, LSB 2^-24 cycle of aux phase
@@ -142,6 +142,10 @@ not listed read 0 and ignore writes.
    0x0B     ``BIST_RESULT``  R       0               BIST result per macro
    0x0C     ``SWEEP_COUNT``  R       0               accepted sweeps since reset, 32 bits
    =======  ===============  ======  ==============  ===================================================
+
+``ID`` reads 0x0FD20002 on layout revision 2 (release 1.4). Releases 1.0 to 1.3
+are layout revision 1 and read 0x0FD20001, and they have neither
+``STATUS.drained`` nor ``IRQ_MASK[6]``: both read 0 there and ignore writes.
 
 ``WINDOW`` values below 16 are stored as 16 and above 128 as 128. ``GAIN``
 values above 256 are stored as 256. The clamps act on the register field alone,
@@ -173,11 +177,34 @@ and ``SWEEP_COUNT``.
    3      ``bist_fail``       BIST finished and found a fault in some macro
    4      ``bist_refused``    ``bist_start`` was written while a sweep was pending or running
    5      ``no_step``         a sweep sample had neither a valid estimate nor a valid prior sweep
+   6      ``drained``         ``active`` fell outside soft reset and BIST (layout revision 2)
    8      ``active``          (live, not sticky) a sweep is pending or running
    9      ``bist_busy``       (live, not sticky) BIST is running
    =====  ==================  ====================================================================
 
-``irq`` is high while any of ``STATUS[5:0]`` is set with its ``IRQ_MASK`` bit.
+``active`` is high while any of these holds: a sweep start has been accepted
+and its sample 0 has not yet entered the datapath, the datapath is running or
+draining (until 128 cycles after the last sample of the last sweep was
+captured), a ``sweep_sync`` rising edge is on its way to the accept decision
+(the two cycles after it is first seen), or the output framer still holds a
+pair or is sending one. So ``active`` low means that no sweep is pending or
+running and the last pair has left ``out_data``.
+
+``drained`` is set in the cycle after ``active`` falls, unless
+``CTRL.soft_reset`` is 1 or BIST is running (``bist_busy``) in the cycle in
+which ``active`` is first low. It is set after every sweep that the next one
+does not follow without a gap, so at partial load it is set once per sweep, and
+back-to-back sweeps set it only after the last. The host enables
+``IRQ_MASK[6]`` when it ends a burst and then takes the interrupt as the sign
+that the chip is idle, ready for BIST, an idle-bank read or a change of
+configuration, instead of polling ``STATUS.active``. A soft reset that stops
+a sweep does not set it, because ``CTRL.soft_reset`` is still 1 when ``active``
+falls two cycles after the write. A ``sweep_sync`` edge that is dropped during
+BIST or a soft reset raises ``active`` for two cycles, and its fall does not set
+the bit either. Note that if BIST ends, or ``CTRL.soft_reset`` is cleared, in
+the two cycles before such a fall, the bit is set although no sweep ran.
+
+``irq`` is high while any of ``STATUS[6:0]`` is set with its ``IRQ_MASK`` bit.
 It is loaded on every second ``adc_clk`` edge, so it follows a change of
 ``STATUS`` or ``IRQ_MASK`` one or two cycles later and holds every level for at
 least two cycles. A bit that is cleared in the cycle after it was set gives
@@ -252,6 +279,13 @@ Where requests meet
    ``SWEEP_LEN`` above 8,192                         stored as 8,192
    SPI write and ``STATUS`` set in the same cycle    the set wins for that bit
    two ``STATUS`` bits set in the same cycle         both are set
+   ``drained`` set and a write of 1 to it, or a      the set wins, ``drained`` reads 1
+   soft reset write, in the same cycle
+   ``active`` falls during a soft reset              ``drained`` is not set
+   ``active`` falls while BIST runs (a dropped       ``drained`` is not set
+   ``sweep_sync`` edge)
+   ``sweep_sync`` edge seen before ``active``        ``active`` stays high, and ``drained`` is set only
+   falls                                             after that sweep
    ================================================  ========================================================
 
 Reset behaviour
