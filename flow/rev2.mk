@@ -31,3 +31,64 @@ rev2-bench: rev2-copy
 # The irq proof on the patched register file
 rev2-irq-proof: rev2-copy
 	cd $(REV2) && $(SBY) -f tests/formal/irq.sby --prefix ../rev2_irq_proof
+
+# Synthesis of the patched copy by the frozen synthesis script
+# This netlist is the change's files.synth for equivalence, and the count of
+# the gates that the change needs is taken from it.
+REV2_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ofdr_chip/rev2
+REV2_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/ofdr_chip/rev2
+REV2_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=rev2 \
+  PROJECT_ROOT=$(PROJECT_ROOT) \
+  NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES="$(addprefix $(PROJECT_ROOT)/$(REV2)/,$(shell cat $(FLOW_RTL)))"
+
+.PHONY: rev2-synth
+rev2-synth: $(REV2_RESULTS)/1_2_yosys.v
+
+$(REV2_RESULTS)/1_2_yosys.v: $(REV2)/patched.stamp flow/synth.tcl
+	$(REV2_ORFS) synth
+
+# The change on release 1.3's final database
+# REV2_BASE may name a kept release 1.3 database (with its 6_final.v and
+# 6_1_fill.sdc beside it), so that only the change is redone.
+REV2_BASE ?= $(ECO_RESULTS)/6_final.odb
+REV2_BASE_DIR = $(dir $(REV2_BASE))
+REV2_CHIP_GDS := $(FLOW_WORK)/finished_rev2/ofdr_chip.gds
+
+.PHONY: rev2 rev2-change rev2-finish-gds
+rev2: $(REV2_CHIP_GDS)
+rev2-change: $(REV2_RESULTS)/6_final.odb
+
+# Find the nets and check the patch against the patched synthesis
+$(REV2_RESULTS)/rev2_patch.tcl: $(REV2_BASE) $(REV2_RESULTS)/1_2_yosys.v scripts/rev2_patch.py
+	mkdir -p $(REV2_REPORTS)
+	$(PYTHON) scripts/rev2_patch.py --final $(REV2_BASE:.odb=.v) --synth $(REV2_RESULTS)/1_2_yosys.v --tcl $@ \
+	  > $(REV2_REPORTS)/rev2_patch.log 2>&1 || { cat $(REV2_REPORTS)/rev2_patch.log; exit 1; }
+	tail -3 $(REV2_REPORTS)/rev2_patch.log
+
+# Connect the spares and reroute the touched nets
+$(REV2_RESULTS)/6_1_fill.odb: $(REV2_BASE) $(REV2_RESULTS)/rev2_patch.tcl flow/rev2_eco.tcl flow/layers.tcl
+	REV2_IN=$(REV2_BASE) REV2_PATCH=$(REV2_RESULTS)/rev2_patch.tcl REV2_OUT=$@ REV2_SPARES=$(REV2_RESULTS)/spares_used.csv \
+	  REV2_REPORTS=$(REV2_REPORTS) PROJECT_ROOT=$(PROJECT_ROOT) \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/rev2_eco.tcl > $(REV2_REPORTS)/rev2_eco.log 2>&1 \
+	  || { tail -30 $(REV2_REPORTS)/rev2_eco.log; exit 1; }
+	grep "^rev2:" $(REV2_REPORTS)/rev2_eco.log
+	cp $(REV2_BASE_DIR)6_1_fill.sdc $(REV2_RESULTS)/6_1_fill.sdc
+
+# Read every mode at every corner, as after the repair rounds
+REV2_READ_SCRIPTS := flow/final_read.sh flow/final_read.tcl flow/extract.tcl constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
+$(REV2_REPORTS)/read_rev2.misses: $(REV2_RESULTS)/6_1_fill.odb $(REV2_READ_SCRIPTS)
+	ECO_RESULTS=$(REV2_RESULTS) ECO_REPORTS=$(REV2_REPORTS) NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(PROJECT_ROOT) \
+	  flow/final_read.sh rev2 $<
+	@if test -s $@; then echo "rev2: the final read lists $$(wc -l < $@) misses:"; cat $@; \
+	  else echo "rev2: the final read found no miss"; fi
+
+# Final report and GDS by the frozen finishing steps, in the rev2 variant
+$(REV2_RESULTS)/6_final.odb: $(REV2_RESULTS)/6_1_fill.odb $(REV2_REPORTS)/read_rev2.misses
+	$(REV2_ORFS) do-6_report do-gds
+
+$(REV2_CHIP_GDS): $(REV2_RESULTS)/6_final.odb scripts/finish_gds.py
+	$(PYTHON_EXE) scripts/finish_gds.py $(REV2_RESULTS)/6_final.gds $@ --work $(FLOW_WORK)/finished_rev2

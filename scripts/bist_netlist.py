@@ -116,6 +116,9 @@ def main():
     parser = argparse.ArgumentParser(description="March C- BIST of all seven macros on the gate-level netlist")
     parser.add_argument("--netlist", type=Path, default=netlist_sim.FINAL_NETLIST, help="netlist to simulate")
     parser.add_argument("--out", type=Path, default=netlist_sim.BUILD / "bist", help="work folder")
+    parser.add_argument("--bench-root", type=Path, default=ROOT,
+                        help="folder holding the chip testbench (tb/ofdr_tb.sv), such as a patched copy")
+    parser.add_argument("--id", type=lambda text: int(text, 0), default=ID_VALUE, help="ID value that the chip reads")
     parser.add_argument("--macro", choices=sorted(MACROS), default="bank_ram2", help="macro that gets the fault")
     parser.add_argument("--word", type=int, default=613)
     parser.add_argument("--bit", type=int, default=17)
@@ -147,8 +150,8 @@ def main():
             failed = bool(status & STATUS_FAIL)
             say(f"{label}: ID 0x{identifier:08x}, STATUS 0x{status:08x} (bist_done {int(done)}, bist_fail "
                 f"{int(failed)}), BIST_RESULT 0x{result:03x}, irq {cycles} cycles after the start frame")
-            if identifier != ID_VALUE:
-                failures.append(f"{label}: ID reads 0x{identifier:08x}, not 0x{ID_VALUE:08x}")
+            if identifier != args.id:
+                failures.append(f"{label}: ID reads 0x{identifier:08x}, not 0x{args.id:08x}")
             if len(planted) != faults:
                 failures.append(f"{label}: fault planted in {len(planted)} macros ({', '.join(planted) or 'none'}), "
                                 f"{faults} expected")
@@ -162,7 +165,7 @@ def main():
         # Run the chip testbench's bist run, unchanged, on the netlist
         if not args.skip_chip_bench:
             say("chip testbench, run bist")
-            binary = netlist_sim.build(args.netlist, [ROOT / "tb/ofdr_tb.sv"], args.out / "chip_tb", top="ofdr_tb",
+            binary = netlist_sim.build(args.netlist, [args.bench_root / "tb/ofdr_tb.sv"], args.out / "chip_tb", top="ofdr_tb",
                                        sram_patch=plant_hook)
             output = netlist_sim.simulate(binary, ["+test=bist"], args.out / "chip_tb/bist.log", SIMULATION_LIMIT_S,
                                           args.seed)

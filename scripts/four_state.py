@@ -171,6 +171,7 @@ def main():
     parser.add_argument("--netlist", type=Path, help="gate-level netlist to simulate instead of the RTL")
     parser.add_argument("--rtl-list", type=Path, default=ROOT / "rtl/files.f", help="RTL file list")
     parser.add_argument("--out", type=Path, default=ROOT / "build/four_state", help="work folder")
+    parser.add_argument("--root", type=Path, default=ROOT, help="folder that the list's paths count from, such as a patched copy")
     args = parser.parse_args()
 
     # Collect the sources
@@ -189,7 +190,7 @@ def main():
             line = line.strip()
             if line and not line.startswith(("//", "#")):
                 path = Path(line)
-                design.append(path if path.is_absolute() else ROOT / path)
+                design.append(path if path.is_absolute() else args.root.resolve() / path)
     missing = [str(path) for path in models + design if not path.exists()]
     if missing:
         fail("missing source " + ", ".join(missing))

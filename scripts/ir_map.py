@@ -167,6 +167,7 @@ def main():
     parser.add_argument("--spef", type=Path, help="parasitics of that database (default: its .spef if present)")
     parser.add_argument("--parasitics", choices=["auto", "spef", "extract", "placement"], default="auto")
     parser.add_argument("--png", type=Path, default=PNG)
+    parser.add_argument("--work", type=Path, default=WORK, help="folder for the grid session's files")
     parser.add_argument("--lef", type=Path, default=TECH_LEF, help="technology LEF with the kit's layer resistances")
     args = parser.parse_args()
     started = time.time()
@@ -193,13 +194,13 @@ def main():
         f"Via1 {ohms['Via1']:g} ohm per cut")
 
     # Solve both grids in openroad
-    WORK.mkdir(parents=True, exist_ok=True)
-    for stale in WORK.glob("*.voltage"):
+    args.work.mkdir(parents=True, exist_ok=True)
+    for stale in args.work.glob("*.voltage"):
         stale.unlink()
-    env = power.openroad_env(odb, mode, spef)
-    env.update({"POWER_SCOPE": power.SAIF_SCOPE, "IR_SAIF": str(saif), "IR_VDD": f"{SUPPLY_V}", "IR_WORK": str(WORK),
+    env = power.openroad_env(odb, mode, spef, args.work)
+    env.update({"POWER_SCOPE": power.SAIF_SCOPE, "IR_SAIF": str(saif), "IR_VDD": f"{SUPPLY_V}", "IR_WORK": str(args.work),
                 "IR_LAYER_OHMS": " ".join(f"{name} {value}" for name, value in ohms.items())})
-    log = WORK / "ir_grid.log"
+    log = args.work / "ir_grid.log"
     code, output, seconds = power.run(["openroad", "-threads", power.THREADS, "-no_init", "-exit",
                                        power.ROOT / "scripts/ir_grid.tcl"], log, env=env)
     say(f"openroad took {seconds:.0f} s")
@@ -247,7 +248,7 @@ def main():
     # Map the drop
     grids, worst = {}, {}
     for net in ("VDD", "VSS"):
-        points = read_voltages(WORK / f"{net}.voltage", net)
+        points = read_voltages(args.work / f"{net}.voltage", net)
         grids[net] = drop_grid(points, outlines["die"][0][1])
         peak = points[:, 2].max()
         worst[net] = (reports[net]["drop"], reports[net]["percent"])

@@ -12,6 +12,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+# Testbench and vectors, from the frozen tree or a patched copy
+BENCH_ROOT = ROOT
 RESULTS = ROOT / "build/flow/results/ihp-sg13g2/ofdr_chip/base"
 WORK = ROOT / "build/power"
 REPORT = ROOT / "runs/power_workloads.rst"
@@ -401,7 +403,7 @@ def write_models(netlist, liberty, path):
 
 # Windows
 def read_events(name):
-    path = ROOT / "tests/cases" / f"{name}.ev.hex"
+    path = BENCH_ROOT / "tests/cases" / f"{name}.ev.hex"
     if not path.is_file():
         fail(f"missing bench vectors {path}")
     words = [int(line, 16) for line in path.read_text().split("\n") if line and not line.startswith("//")]
@@ -513,7 +515,7 @@ def build_bench(netlist, work):
                "-Wno-ZERODLY", "-Wno-MULTIDRIVEN", "-DFUNCTIONAL", "--top-module", "ofdr_tb", "--prefix", "Vbench",
                "-o", "bench", "--Mdir", sim / "obj", "--output-split", "20000", "--output-split-cfuncs", "2000",
                "--output-groups", THREADS, "-j", THREADS,
-               sim / "power.vlt", models, *srams, netlist, ROOT / "tb/ofdr_tb.sv", sim / "main.cpp"]
+               sim / "power.vlt", models, *srams, netlist, BENCH_ROOT / "tb/ofdr_tb.sv", sim / "main.cpp"]
     code, output, seconds = run(command, sim / "verilate.log")
     if code:
         errors = [line for line in output.splitlines() if line.startswith("%Error")]
@@ -1012,9 +1014,13 @@ def main():
     parser.add_argument("--saif", action="append", default=[], metavar="WORKLOAD=FILE",
                         help="take this activity file instead of simulating (full, idle or partial)")
     parser.add_argument("--report", type=Path, default=REPORT)
+    parser.add_argument("--bench-root", type=Path, default=ROOT,
+                        help="folder holding the testbench and its vectors, such as a patched copy")
     parser.add_argument("--work", type=Path, default=WORK, help="folder for the bench, activity files and logs "
                                                                "(default: build/power)")
     args = parser.parse_args()
+    global BENCH_ROOT
+    BENCH_ROOT = args.bench_root.resolve()
     started = time.time()
     work = args.work.absolute()
     work.mkdir(parents=True, exist_ok=True)

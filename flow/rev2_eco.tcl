@@ -1,0 +1,329 @@
+# Metal-only change of layout revision 2
+
+# The patch (scripts/rev2_patch.py) names the frozen layout's nets that the
+# change reads and the spare-kit cells that it needs. This stage takes those
+# cells from the spare clusters nearest the register file, connects them,
+# and reroutes only the nets whose pins change. No cell is added, removed,
+# moved or resized, and the fill and decaps stay in place.
+read_db $::env(REV2_IN)
+source $::env(REV2_PATCH)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Names of the frozen layout keep the netlist's escaped brackets
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "rev2: no net $name"
+  }
+  return $net
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "rev2: no cell $name"
+  }
+  return $inst
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Record each net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_pins [$net getName] [net_pins $net]
+  }
+}
+
+# Find the STATUS flip-flops and their centre
+set status_flops {}
+foreach inst [$block getInsts] {
+  if {[string match {u_core.u_reg_file.status\\\[*} [$inst getName]]} {
+    lappend status_flops $inst
+  }
+}
+if {[llength $status_flops] == 0} {
+  error "rev2: no STATUS flip-flops found"
+}
+set sum_x 0
+set sum_y 0
+foreach inst $status_flops {
+  lassign [centre $inst] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set home_x [expr {$sum_x / [llength $status_flops]}]
+set home_y [expr {$sum_y / [llength $status_flops]}]
+puts [format "rev2: %d STATUS flip-flops centred at (%.1f, %.1f) um" [llength $status_flops] \
+  [expr {double($home_x) / $dbu}] [expr {double($home_y) / $dbu}]]
+
+# Rank the spare clusters by distance from the register file
+set cluster_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_c\d+_r\d+|spare_g\d+)_(\w+)$} [$inst getName] -> cluster kind]} {
+    dict lappend cluster_cells $cluster $inst
+  }
+}
+set ranked {}
+foreach cluster [dict keys $cluster_cells] {
+  set tie [$block findInst ${cluster}_tielo]
+  lassign [centre $tie] x y
+  lappend ranked [list [expr {hypot($x - $home_x, $y - $home_y)}] $cluster]
+}
+set ranked [lsort -real -index 0 $ranked]
+
+# Take each cell from the nearest cluster that still has one of its kind
+set kit_kind {dff dff inv inv0 nand2 nand2 nor2 nor2 and2 and2 or2 or2 mux2 mux2 buf buf0}
+set taken [dict create]
+set used {}
+foreach gate $rev2_gates {
+  lassign $gate name kind pins
+  set spare ""
+  foreach entry $ranked {
+    set cluster [lindex $entry 1]
+    set candidate [$block findInst ${cluster}_[dict get $kit_kind $kind]]
+    if {$candidate ne "NULL" && ![dict exists $taken [$candidate getName]]} {
+      set spare $candidate
+      break
+    }
+  }
+  if {$spare eq ""} {
+    error "rev2: no spare $kind left for $name"
+  }
+  dict set taken [$spare getName] $name
+  lappend used [list $spare $cluster $name $kind]
+  puts [format "rev2: %-14s %-6s %s, %.0f um from the register file" $name $kind [$spare getName] [expr {[lindex $entry 0] / $dbu}]]
+}
+foreach entry $used {
+  lassign $entry spare cluster name kind
+  set cell($name) $spare
+  set cluster_of($name) $cluster
+}
+
+# Start the incremental route ahead of the edits
+source $::env(PROJECT_ROOT)/flow/layers.tcl
+global_route -start_incremental
+
+# Create each cell's output nets
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "Q_N"} {
+      return $iterm
+    }
+  }
+  error "rev2: [$inst getName] has no output"
+}
+foreach entry $used {
+  lassign $entry spare cluster name kind
+  $spare setDoNotTouch 0
+  set net_of($name) [odb::dbNet_create $block rev2_$name]
+  [output_pin $spare] connect $net_of($name)
+  if {$kind eq "dff" && [string match "* ${name}_n*" $rev2_gates]} {
+    set net_of(${name}_n) [odb::dbNet_create $block rev2_${name}_n]
+    [$spare findITerm Q_N] connect $net_of(${name}_n)
+  }
+}
+
+# Connect the inputs
+# An input left on "tie_low" stays on its cluster's tie-low net.
+proc input_net {label cluster} {
+  upvar 1 net_of net_of rev2_nets rev2_nets
+  if {$label eq "tie_low"} {
+    return [find_net ${cluster}_low]
+  }
+  if {[info exists net_of($label)]} {
+    return $net_of($label)
+  }
+  if {[dict exists $rev2_nets $label]} {
+    return [find_net [dict get $rev2_nets $label]]
+  }
+  error "rev2: no net for $label"
+}
+foreach cluster [lsort -unique [lmap entry $used {lindex $entry 1}]] {
+  [find_net ${cluster}_low] setDoNotTouch 0
+}
+foreach gate $rev2_gates {
+  lassign $gate name kind pins
+  set spare $cell($name)
+  foreach {pin label} $pins {
+    set iterm [$spare findITerm $pin]
+    $iterm disconnect
+    $iterm connect [input_net $label $cluster_of($name)]
+  }
+}
+
+# Clock, reset and scan enable of the new flip-flops
+# Each comes from a net that already serves the STATUS flip-flops, with room
+# under the Liberty fanout limit of 8.
+set fanout_limit 8
+proc net_with_room {pin flops needed} {
+  upvar 1 fanout_limit limit
+  set best ""
+  set best_room 0
+  foreach inst $flops {
+    set net [[$inst findITerm $pin] getNet]
+    set room [expr {$limit - ([llength [$net getITerms]] - 1)}]
+    if {$room >= $needed && $room > $best_room} {
+      set best $net
+      set best_room $room
+    }
+  }
+  return $best
+}
+set new_flops {}
+foreach entry $used {
+  lassign $entry spare cluster name kind
+  if {$kind eq "dff"} {
+    lappend new_flops $spare
+  }
+}
+set register_flops {}
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_reg_file.* [$inst getName]] && [$inst findITerm SCE] ne "NULL"} {
+    lappend register_flops $inst
+  }
+}
+set clock_net [net_with_room CLK $status_flops [llength $new_flops]]
+if {$clock_net eq ""} {
+  error "rev2: no leaf of the STATUS clock has room for [llength $new_flops] flip-flops"
+}
+puts "rev2: clock leaf [$clock_net getName]"
+foreach flop $new_flops {
+  foreach {pin} {CLK RESET_B SCE} {
+    [$flop findITerm $pin] disconnect
+  }
+  [$flop findITerm CLK] connect $clock_net
+  set reset_net [net_with_room RESET_B $register_flops 1]
+  set enable_net [net_with_room SCE $register_flops 1]
+  if {$reset_net eq "" || $enable_net eq ""} {
+    error "rev2: no reset or scan-enable net of the register file has room"
+  }
+  [$flop findITerm RESET_B] connect $reset_net
+  [$flop findITerm SCE] connect $enable_net
+  puts "rev2: [$flop getName] reset [$reset_net getName], scan enable [$enable_net getName]"
+}
+
+# Stitch the new flip-flops into the chain ahead of a flip-flop on the same
+# clock leaf, so that the hops between them see no skew
+set next ""
+foreach inst [$clock_net getITerms] {
+  set flop [$inst getInst]
+  if {[lsearch $new_flops $flop] < 0 && [$flop findITerm SCD] ne "NULL"} {
+    set scan_net [[$flop findITerm SCD] getNet]
+    set source $scan_net
+    for {set step 0} {$step < 8} {incr step} {
+      set driver ""
+      foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ni {sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_buf_2}} {
+        break
+      }
+      set source [[$driver findITerm A] getNet]
+    }
+    if {$driver ne "" && [$driver findITerm SCD] ne "NULL"} {
+      set next $flop
+      break
+    }
+  }
+}
+if {$next eq ""} {
+  error "rev2: no chain member on the clock leaf [$clock_net getName] with a flip-flop ahead of it"
+}
+set scan_in [[$next findITerm SCD] getNet]
+puts "rev2: new flip-flops go into the chain between [$driver getName] and [$next getName]"
+[$next findITerm SCD] disconnect
+foreach flop $new_flops {
+  [$flop findITerm SCD] disconnect
+  [$flop findITerm SCD] connect $scan_in
+  set scan_in [[$flop findITerm Q] getNet]
+}
+[$next findITerm SCD] connect $scan_in
+
+# Move the rewired pins of the frozen cells onto the new gates
+foreach rewire $rev2_rewires {
+  lassign $rewire inst_name pin name
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  puts "rev2: $inst_name/$pin from [[$iterm getNet] getName] to [$net_of($name) getName]"
+  $iterm disconnect
+  $iterm connect $net_of($name)
+}
+foreach cluster [lsort -unique [lmap entry $used {lindex $entry 1}]] {
+  [find_net ${cluster}_low] setDoNotTouch 1
+}
+
+# Unroute every net whose pins changed
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "rev2: [llength $used] spare cells used, [dict size $touched] nets rerouted: [lsort [dict keys $touched]]"
+global_route -end_incremental -congestion_report_file $::env(REV2_REPORTS)/rev2_congestion.rpt
+
+# Route the touched nets
+# Antenna repair would add diodes, which a metal-only change cannot, so a
+# violation stops the stage.
+detailed_route -verbose 1 -output_drc $::env(REV2_REPORTS)/rev2_drc.rpt
+if {[check_antennas]} {
+  error "rev2: the rerouted nets break the antenna rules"
+}
+
+# Supplies and the result
+global_connect
+source $::env(PROJECT_ROOT)/flow/check_supplies.tcl
+set unrouted 0
+foreach net [dict values $touched] {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    puts "rev2: [$net getName] is unrouted"
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  error "rev2: $unrouted nets are unrouted"
+}
+
+# List the spares used, for the floorplan, scan and gating checks
+set stream [open $::env(REV2_SPARES) w]
+puts $stream "instance,master,cluster,function"
+foreach entry $used {
+  lassign $entry spare cluster name kind
+  puts $stream "[$spare getName],[[$spare getMaster] getName],$cluster,$name"
+}
+close $stream
+write_db $::env(REV2_OUT)
+puts "rev2: wrote $::env(REV2_OUT) and $::env(REV2_SPARES)"

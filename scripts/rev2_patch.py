@@ -1,0 +1,466 @@
+#!/usr/bin/env python3
+# Functional patch of layout revision 2, and its check against the patched synthesis
+
+import argparse
+import os
+import random
+import re
+import sys
+from pathlib import Path
+
+LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+PATTERNS = 4096
+MASK = (1 << PATTERNS) - 1
+REG = "u_core.u_reg_file."
+
+# Gates of the change, in spare-kit cells
+# Each row: name, kind, inputs by pin. An input is a found net (a key of the
+# found table), a new cell's name (NAME_n for a flip-flop's Q_N), or
+# "tie_low". Flip-flops take D only here; the flow stage gives them clock,
+# reset and scan. The mix fits three clusters of the kit, one flip-flop and
+# one each of nand2, nor2, and2, or2 and mux2 from each, and one inverter.
+PATCH = [
+    ("active_last", "dff", {"D": "active"}),
+    ("drained", "dff", {"D": "drained_next"}),
+    ("mask", "dff", {"D": "mask_next"}),
+    ("write_one_n", "nand2", {"A": "status_write", "B": "wdata6"}),
+    ("keep_enable_n", "nand2", {"A": "ctrl_clear_n", "B": "write_one_n"}),
+    ("keep_enable", "inv", {"A": "keep_enable_n"}),
+    ("keep", "and2", {"A": "drained", "B": "keep_enable"}),
+    ("fall", "nor2", {"A": "active_last_n", "B": "active"}),
+    ("quiet", "nor2", {"A": "soft_reset", "B": "bist_busy"}),
+    ("set", "and2", {"A": "fall", "B": "quiet"}),
+    ("drained_next", "or2", {"A": "keep", "B": "set"}),
+    ("mask_next", "mux2", {"S": "mask_write", "A0": "mask", "A1": "wdata6"}),
+    ("irq_term_n", "nand2", {"A": "drained", "B": "mask"}),
+    ("irq_partial", "and2", {"A": "irq_partial_old", "B": "irq_term_n"}),
+    ("status_read", "nor2", {"A": "addr2_n", "B": "drained_n"}),
+    ("bit6_term", "mux2", {"S": "addr3", "A0": "status_read", "A1": "mask"}),
+    ("bit6", "or2", {"A": "read6_old", "B": "bit6_term"}),
+    ("bit1", "or2", {"A": "read1_old", "B": "addr0"}),
+    ("bit0", "mux2", {"S": "addr0", "A0": "read0_old", "A1": "tie_low"}),
+]
+
+# Pins of existing gates that take a new gate's output in place of their net
+REWIRES = [("irq_partial_old", "irq_partial"), ("read6_old", "bit6"), ("read1_old", "bit1"), ("read0_old", "bit0")]
+
+FUNCTIONS = {
+    "dff": None,
+    "inv": lambda p: ~p["A"],
+    "nand2": lambda p: ~(p["A"] & p["B"]),
+    "nor2": lambda p: ~(p["A"] | p["B"]),
+    "and2": lambda p: p["A"] & p["B"],
+    "or2": lambda p: p["A"] | p["B"],
+    "mux2": lambda p: (p["A0"] & ~p["S"]) | (p["A1"] & p["S"]),
+}
+
+
+def read_liberty(path):
+    cells = {}
+    text = path.read_text()
+    for match in re.finditer(r"\n  cell \((\w+)\) \{", text):
+        start = match.end()
+        end = text.find("\n  cell (", start)
+        body = text[start:end if end > 0 else len(text)]
+        pins = {}
+        for pin in re.finditer(r"\n    pin \((\w+)\) \{(.*?)\n    \}", body, re.S):
+            direction = re.search(r"direction : \"?(\w+)", pin.group(2))
+            function = re.search(r"function : \"([^\"]*)\"", pin.group(2))
+            pins[pin.group(1)] = (direction.group(1) if direction else None, function.group(1) if function else None)
+        sequential = " ff (" in body or " latch (" in body or "clock_gating" in body
+        cells[match.group(1)] = (pins, sequential)
+    return cells
+
+
+def python_expression(function):
+    return re.sub(r"(\w+)'", r"~\1", function).replace("!", "~").replace("*", "&").replace("+", "|")
+
+
+class Netlist:
+    def __init__(self, path, cells):
+        self.cells = cells
+        self.insts = {}
+        self.driver = {}
+        self.loads = {}
+        text = path.read_text()
+        pattern = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+        for match in pattern.finditer(text):
+            cell, name = match.group(1), match.group(2).lstrip("\\")
+            pins = {}
+            for connection in re.finditer(r"\.(\w+)\(\s*(\\\S+\s|[^\s\)]+)\s*\)", match.group(3)):
+                pins[connection.group(1)] = connection.group(2).strip().lstrip("\\")
+            self.insts[name] = (cell, pins)
+            library = cells.get(cell, ({}, True))[0]
+            for pin, net in pins.items():
+                if library.get(pin, (None,))[0] == "output":
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+        if not self.insts:
+            sys.exit(f"rev2_patch: FAIL, no cells read from {path}")
+
+    def sequential(self, name):
+        return self.cells.get(self.insts[name][0], ({}, True))[1]
+
+    def flops(self):
+        if not hasattr(self, "_flops"):
+            self._flops = {name: pins for name, (cell, pins) in self.insts.items()
+                           if re.match(r"sg13g2_s?dfr", cell)}
+        return self._flops
+
+
+class Simulator:
+    """Random patterns on every register output and input port, shared by name."""
+
+    def __init__(self, netlist, seed_values):
+        self.netlist = netlist
+        self.values = {"1'b0": 0, "1'b1": MASK}
+        for name, pins in netlist.flops().items():
+            if "Q" in pins:
+                self.values[pins["Q"]] = seed_values(name)
+            if "Q_N" in pins:
+                self.values[pins["Q_N"]] = ~seed_values(name) & MASK
+        self.seed_values = seed_values
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            source = self.netlist.driver.get(current)
+            if source is None or self.netlist.sequential(source[0]):
+                self.values[current] = self.seed_values("port:" + current)
+                stack.pop()
+                continue
+            cell, pins = self.netlist.insts[source[0]]
+            library = self.netlist.cells[cell][0]
+            missing = [n for p, n in pins.items() if library.get(p, (None,))[0] == "input" and n not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            inputs = {p: self.values[n] for p, n in pins.items() if library.get(p, (None,))[0] == "input"}
+            self.values[current] = eval(python_expression(library[source[1]][1]), {}, inputs) & MASK
+            stack.pop()
+        return self.values[net]
+
+
+def seeds():
+    """Patterns shared by name. In half of them the registers outside the
+    register file are near their reset state, with a few flipped, so that wide
+    OR terms such as active are seen low.
+    The SPI request is biased towards served requests at the register
+    addresses, so that each address decode is hit."""
+    table = {}
+    generator = random.Random(20261226)
+    addresses = [generator.randrange(16) if generator.random() < 0.9 else generator.randrange(128) for _ in range(PATTERNS)]
+    near_reset = sum(1 << index for index in range(0, PATTERNS, 2))
+
+    def biased(probability):
+        value = 0
+        for index in range(PATTERNS):
+            if generator.random() < probability:
+                value |= 1 << index
+        return value
+
+    def seed_values(name):
+        if name in ("port:scan_en", "port:test_mode"):
+            return 0
+        if name not in table:
+            address = re.match(r"u_core\.u_spi_slave\.req_addr\[(\d)\]\$", name)
+            if address:
+                bit = int(address.group(1))
+                table[name] = sum(1 << index for index, value in enumerate(addresses) if (value >> bit) & 1)
+            elif name.startswith(REG + "ready_count[4]$"):
+                table[name] = biased(0.9)
+            elif name.startswith(REG + "bank_wait$"):
+                table[name] = biased(0.1)
+            elif name.startswith(REG):
+                table[name] = generator.getrandbits(PATTERNS)
+            else:
+                # Every register resets its Q pin to 0, since a register
+                # that resets to 1 is mapped with inverters around it
+                table[name] = (generator.getrandbits(PATTERNS) & ~near_reset) | (biased(0.03) & near_reset)
+        return table[name]
+    return seed_values
+
+
+def flop(netlist, name):
+    matches = [inst for inst in netlist.insts if inst.startswith(REG + name + "$") or inst == REG + name]
+    if len(matches) != 1:
+        sys.exit(f"rev2_patch: FAIL, {len(matches)} flip-flops named {REG}{name}")
+    return matches[0]
+
+
+def one_net(label, candidates):
+    if not candidates:
+        sys.exit(f"rev2_patch: FAIL, no net found for {label}")
+    return candidates[0]
+
+
+def gate_enable(netlist, simulator, inst):
+    """Load condition of a register: its clock gate's enable, else always."""
+    net = netlist.insts[inst][1]["CLK"]
+    for _ in range(40):
+        source = netlist.driver.get(net)
+        if source is None:
+            return MASK
+        cell, pins = netlist.insts[source[0]]
+        if "lgcp" in cell:
+            return simulator.value(pins["GATE"])
+        if "A" not in pins:
+            return MASK
+        net = pins["A"]
+    return MASK
+
+
+def find_nets(final, simulator, synth, synth_simulator):
+    """Nets of the frozen layout that the change reads, found by function or by their place in a cone."""
+    value = simulator.value
+    found = {}
+    q = {name: final.flops()[flop(final, name)]["Q"] for name in
+         ("u_req_sync.q", "req_seen", "bank_wait", "ready_count[4]", "soft_reset")}
+    spi = {pins["Q"]: name for name, pins in final.flops().items() if name.startswith("u_core.u_spi_slave.req_")}
+    address = [value(next(n for n, f in spi.items() if f.startswith(f"u_core.u_spi_slave.req_addr[{i}]$"))) for i in range(7)]
+    wdata = {i: next(n for n, f in spi.items() if f.startswith(f"u_core.u_spi_slave.req_wdata[{i}]$")) for i in (0, 6)}
+    rnw = value(next(n for n, f in spi.items() if f.startswith("u_core.u_spi_slave.req_rnw$")))
+
+    def address_is(k):
+        result = MASK
+        for bit in range(7):
+            result &= address[bit] if (k >> bit) & 1 else ~address[bit]
+        return result & MASK
+
+    take = (value(q["u_req_sync.q"]) ^ value(q["req_seen"])) & ~value(q["bank_wait"])
+    serve_write = take & value(q["ready_count[4]"]) & ~rnw & MASK
+    expected = {
+        "addr0": address_is(0),
+        "addr2": address_is(2),
+        "addr2_n": ~address_is(2) & MASK,
+        "addr3": address_is(3),
+        "status_write": serve_write & address_is(2),
+        "ctrl_clear_n": ~(serve_write & address_is(1) & value(wdata[0])) & MASK,
+        "mask_write": serve_write & address_is(3),
+    }
+    nets = [net for net in final.driver if not final.sequential(final.driver[net][0])]
+    for label, function in expected.items():
+        found[label] = one_net(label, sorted((n for n in nets if value(n) == function), key=lambda n: -len(final.loads.get(n, []))))
+
+    # Data bit 6, taken after the hold cells that the frozen layout has on it
+    candidates = [n for n in nets if value(n) == value(wdata[6])] + [wdata[6]]
+    found["wdata6"] = max(candidates, key=lambda n: hold_depth(final, n))
+
+    # active and its complement, by the function of the patched synthesis's
+    # active_last input
+    active = synth_simulator.value(synth.flops()[flop(synth, "active_last")]["D"])
+    for label, function in (("active", active), ("active_n", ~active & MASK)):
+        found[label] = one_net(label, sorted((n for n in nets if value(n) == function), key=lambda n: hold_depth(final, n)))
+    found["soft_reset"] = q["soft_reset"]
+    found["bist_busy"] = final.flops()[next(n for n in final.flops() if n.startswith("u_core.u_mbist.busy$"))]["Q"]
+
+    # Read data: the input of the gate that joins each bit's register terms
+    # with the read qualifier shared by every bit
+    joins = {}
+    for bit in range(32):
+        data = final.flops()[flop(final, f"ack_rdata[{bit}]")]["D"]
+        driver = final.insts[final.driver[data][0]][1]
+        joins[bit] = driver["B1"] if "B1" in driver else None
+    qualifiers = {}
+    for bit, net in joins.items():
+        if net is None or net not in final.driver:
+            continue
+        for pin, input_net in final.insts[final.driver[net][0]][1].items():
+            if pin not in ("Y", "X"):
+                qualifiers.setdefault(input_net, set()).add(bit)
+    qualifier = max(qualifiers, key=lambda n: len(qualifiers[n]))
+    for bit, label in ((0, "read0_old"), (1, "read1_old"), (6, "read6_old")):
+        inst = final.driver[joins[bit]][0]
+        pins = [(pin, net) for pin, net in sorted(final.insts[inst][1].items())
+                if pin not in ("Y", "X", "B1") and net != qualifier]
+        if not pins:
+            sys.exit(f"rev2_patch: FAIL, no read term found for bit {bit}")
+        found[label] = pins[0][1]
+        found[label + "@pin"] = (inst, pins[0][0])
+
+    # irq: a partial term of the OR of STATUS and IRQ_MASK at irq's D pin
+    irq = flop(final, "irq")
+    driver = final.insts[final.driver[final.flops()[irq]["D"]][0]]
+    if driver[0] != "sg13g2_a22oi_1":
+        sys.exit(f"rev2_patch: FAIL, irq's D driver is {driver[0]}, not the a22oi of the frozen layout")
+    found["irq_partial_old"] = driver[1]["B1"]
+    found["irq_partial_old@pin"] = (final.driver[final.flops()[irq]["D"]][0], "B1")
+    found["qualifier"] = qualifier
+    return found
+
+
+def hold_depth(netlist, net):
+    depth = 0
+    while net in netlist.driver:
+        cell, pins = netlist.insts[netlist.driver[net][0]]
+        if not re.match(r"sg13g2_(dlygate|buf)", cell):
+            break
+        depth += 1
+        net = pins["A"]
+    return depth
+
+
+def cone_nets(netlist, net, depth):
+    result = set()
+    frontier = [net]
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            if current in result:
+                continue
+            result.add(current)
+            source = netlist.driver.get(current)
+            if source is None or netlist.sequential(source[0]):
+                continue
+            cell, pins = netlist.insts[source[0]]
+            library = netlist.cells[cell][0]
+            following += [n for p, n in pins.items() if library.get(p, (None,))[0] == "input"]
+        frontier = following
+    return result
+
+
+NEW_REGISTERS = {"active_last": "active_last", "drained": "status[6]", "mask": "irq_mask[6]"}
+
+
+def patched_values(final, simulator, found, synth):
+    """Next-state values of the changed registers with the patch applied."""
+    seed = simulator.seed_values
+    new = {}
+    for name, kind, _ in PATCH:
+        if kind == "dff":
+            new[name] = seed(flop(synth, NEW_REGISTERS[name]))
+            new[name + "_n"] = ~new[name] & MASK
+
+    def resolve(net):
+        if net == "tie_low":
+            return 0
+        if net in new:
+            return new[net]
+        return simulator.value(found[net])
+    for name, kind, inputs in PATCH:
+        if kind == "dff":
+            continue
+        new[name] = FUNCTIONS[kind]({pin: resolve(net) for pin, net in inputs.items()}) & MASK
+
+    # Rewired pins: re-evaluate the frozen cones with the new nets in place
+    overrides = {}
+    for old, gate in REWIRES:
+        inst, pin = found[old + "@pin"]
+        overrides[(inst, pin)] = new[gate]
+    return new, overrides
+
+
+def evaluate_with(final, simulator, net, overrides, memo):
+    if net in memo:
+        return memo[net]
+    source = final.driver.get(net)
+    if source is None or final.sequential(source[0]):
+        return simulator.value(net)
+    cell, pins = final.insts[source[0]]
+    library = final.cells[cell][0]
+    inputs = {}
+    for pin, input_net in pins.items():
+        if library.get(pin, (None,))[0] != "input":
+            continue
+        if (source[0], pin) in overrides:
+            inputs[pin] = overrides[(source[0], pin)]
+        else:
+            inputs[pin] = evaluate_with(final, simulator, input_net, overrides, memo)
+    memo[net] = eval(python_expression(library[source[1]][1]), {}, inputs) & MASK
+    return memo[net]
+
+
+def check(final, synth, found):
+    """Compare every register of the register file and irq with the patched synthesis."""
+    seed = seeds()
+    final_sim = Simulator(final, seed)
+    synth_sim = Simulator(synth, seed)
+    # The new registers' outputs in the patched layout take the same patterns
+    # as the synthesis registers of those names.
+    new, overrides = patched_values(final, final_sim, found, synth)
+    memo = {}
+    failures = []
+    compared = 0
+    for name, pins in sorted(synth.flops().items()):
+        if not name.startswith(REG):
+            continue
+        enable = gate_enable(synth, synth_sim, name)
+        state = synth_sim.value(pins["Q"])
+        expected = (synth_sim.value(pins["D"]) & enable) | (state & ~enable & MASK)
+        register = name.split("$")[0][len(REG):]
+        if register in NEW_REGISTERS.values():
+            key = {"active_last": "active", "status[6]": "drained_next", "irq_mask[6]": "mask_next"}[register]
+            got = new[key] if key in new else final_sim.value(found[key])
+        else:
+            if name not in final.insts:
+                failures.append(f"{name} is missing from the layout")
+                continue
+            final_enable = gate_enable(final, final_sim, name)
+            data = evaluate_with(final, final_sim, final.flops()[name]["D"], overrides, memo)
+            got = (data & final_enable) | (final_sim.value(final.flops()[name]["Q"]) & ~final_enable & MASK)
+        compared += 1
+        if got != expected:
+            failures.append(f"{name}: next state differs in {bin(got ^ expected).count('1')} of {PATTERNS} patterns")
+    return compared, failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Find the nets of the change in the frozen layout and check the patch")
+    parser.add_argument("--final", type=Path, required=True, help="frozen layout's netlist (6_final.v)")
+    parser.add_argument("--synth", type=Path, required=True, help="patched copy's synthesis (1_2_yosys.v)")
+    parser.add_argument("--tcl", type=Path, required=True, help="patch for the flow stage")
+    args = parser.parse_args()
+
+    cells = read_liberty(Path(os.environ["PDK_ROOT"]) / LIBERTY)
+    print(f"rev2_patch: reading {args.final}", flush=True)
+    final = Netlist(args.final, cells)
+    print(f"rev2_patch: reading {args.synth}", flush=True)
+    synth = Netlist(args.synth, cells)
+
+    seed = seeds()
+    found = find_nets(final, Simulator(final, seed), synth, Simulator(synth, seed))
+    for label in sorted(found):
+        print(f"rev2_patch: {label:22s} {found[label]}")
+
+    compared, failures = check(final, synth, found)
+    print(f"rev2_patch: {compared} registers of the register file compared with the patched synthesis over {PATTERNS} random patterns")
+    for line in failures:
+        print(f"rev2_patch: MISMATCH {line}")
+
+    kinds = {}
+    for _, kind, _ in PATCH:
+        kinds[kind] = kinds.get(kind, 0) + 1
+    print("rev2_patch: cells by kind " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+
+    lines = ["# Generated by scripts/rev2_patch.py from the frozen layout's netlist"]
+    lines.append("set rev2_nets {")
+    for label in sorted(found):
+        if "@" not in label:
+            lines.append(f"  {label} {{{found[label]}}}")
+    lines.append("}")
+    lines.append("set rev2_gates {")
+    for name, kind, inputs in PATCH:
+        pins = " ".join(f"{pin} {net}" for pin, net in inputs.items())
+        lines.append(f"  {{{name} {kind} {{{pins}}}}}")
+    lines.append("}")
+    lines.append("set rev2_rewires {")
+    for old, gate in REWIRES:
+        inst, pin = found[old + "@pin"]
+        lines.append(f"  {{{{{inst}}} {pin} {gate}}}")
+    lines.append("}")
+    args.tcl.parent.mkdir(parents=True, exist_ok=True)
+    args.tcl.write_text("\n".join(lines) + "\n")
+    print(f"rev2_patch: wrote {args.tcl}")
+    if failures:
+        print("rev2_patch: FAIL")
+        sys.exit(1)
+    print("rev2_patch: PASS")
+
+
+if __name__ == "__main__":
+    main()
