@@ -114,3 +114,4 @@ compare_r13d,make_adopt2's and make_r13d's signed-off databases on their sign-of
 grid_current_r13d,make_r13d's sign-off grid analysis and final database; scripts/grid_current.py --temperature 105 (step of signoff_all),PASS: 26 items within their limits; 10 unchecked (pads); worst VSS Metal1 0.677 of 1.385 mA/um (49%),not timed,not timed,not timed,not measured,not run,3166275,not measured,grid_current_r13d.rst
 model_compare_r13d,make_r13d's hand-off views (12 views; 291 MB; check_views PASS) written into build/flow/handoff_early beside the release bars; scripts/compare_models.py,PASS: every port within 0.050 ns of flat timing at slow; typ and fast; largest +0.0445 ns (out_data[7] hold; slow),not timed,not timed,not timed,not measured,not run,3166275,not measured,make_r13d.rst
 release_r13d,make_r13d's clone after its recorded sign-off; signoff run --release -j 6,SIGNOFF PASS 29 passed (record 20 of 20) in 42 min,+0.262 (signoff),0,+0.027 (signoff),not measured,0 (signoff drc),3166275,943501,make_r13d.rst
+grid_current_trace,make_adopt2's and make_r13d's final databases and sign-off VSS currents; flow/trials/grid_current_trace (VSS solved at the kit's layer values with 54 mW by area; 1 to 3 threads),grid identical (116766 shapes); worst VSS Metal1 segment is hold16002's VSS finger between decaps; segment 0.1759 mA at sign-off (0.1553 plain load) against 0.0100 with the decap pins off and 0.0005 with their metal kept as wires; cause the solver's pin nodes; no patch,not timed,not timed,not timed,not measured,not run,3166275,not measured,grid_current_trace.rst
