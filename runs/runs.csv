@@ -103,7 +103,7 @@ ir_trace_bad,ir_trace_adopt2_kit's grid log and the platform's technology LEF; t
 decap_adopt2,make_adopt2 final repair round database (release 1.2) with flow/final_decaps.tcl: 95111 decaps placed and LOCKED (84699 decap_8 and 10412 decap_4; 1151311 um2; 3.518 nF estimated); none removed by the Metal1 check,do-6_report do-gds and finish-gds on 4 threads; signoff --only drc: PASS (0 markers; 2475 s),not timed,not timed,not timed,not measured,0 (signoff drc),3166275,not measured,decap_final_fill.rst
 read_zero,make_r13c's last repair round database (eco/6_1_fill.odb as eco/rounds.odb); flow/final_read.sh with ECO_ITERATIONS=0 on 4 threads,final read: 9 misses (bank_ram2 A_ADDR[6] 0.623 ns and bank_ram3 A_DIN[13] 0.609 ns slew; hist_ram B_DOUT[10] 66.04 fF; slow corner; func bist shift) printed and repaired.odb written in 71 s,not timed,not timed,not timed,not measured,not run,not measured,not measured,final_read.rst
 iter_r13c,make_r13c's last repair round database; final read and ECO_ITERATIONS=2 on 4 threads,iteration 1: slow round buffered the 3 pins (77 cells; 92 nets); fast func and shift rounds 0 cells; read iter1 and iter2 no miss; 70 min,+0.18 (slow func read),not timed,+0.03 (fast func read),not measured,not run,not measured,not measured,final_read.rst
-iter_r13c_signoff,iter_r13c's repaired.odb as eco/6_final.odb; signoff run --only electrical,slack -j 4,PASS slack 57 of 57 and electrical 28 of 28 (544 s),+0.177 (signoff),not timed,+0.030 (signoff),not measured,not run,not measured,not measured,final_read.rst
+iter_r13c_signoff,iter_r13c's repaired.odb as eco/6_final.odb; signoff run --only electrical and slack -j 4,PASS slack 57 of 57 and electrical 28 of 28 (544 s),+0.177 (signoff),not timed,+0.030 (signoff),not measured,not run,not measured,not measured,final_read.rst
 fast_fix_limits,make_r13c's slow_fix.odb; fast_fix round with flow/macro_limits.tcl on 4 threads (stopped after the repair step),132 cells changed and no SRAM pin buffered (no SRAM net changed its pins),not timed,not timed,not timed,not measured,not run,not measured,not measured,final_read.rst
 macro_limits_bad,make_r13c's slow_fix.odb with a delay cell 200 um from bank_ram2 A_ADDR[6]; tests/macro_limits_bad.tcl,PASS: the pin (0.531 ns at fast) buffered and no other SRAM pin,not timed,not timed,not timed,not measured,not run,not measured,not measured,final_read.rst
 ci16,CI of commit 20e7766 (clean clone; empty HOME; TAPEOUT_FLOW on in placement with the corner-scaled layer values),ci: 7 of 7 steps passed in 13.1 min (floorplan check; gating share 95.0% with the spares),not timed,not timed,not timed,not measured,not routed,3166275,not measured,make_r13d.rst
