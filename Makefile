@@ -90,11 +90,12 @@ CHIP_GDS := $(FLOW_WORK)/finished/ofdr_chip.gds
 finish-gds:
 	$(PYTHON_EXE) scripts/finish_gds.py $(ECO_RESULTS)/6_final.gds $(CHIP_GDS) --work $(FLOW_WORK)/finished
 
-# Full sign-off from a clean checkout
+# Full sign-off from a clean checkout: release 1.3, then layout revision 2
 # The flow runs at a fixed thread count, so that a rebuild repeats the layout.
 SIGNOFF_CORES ?= 8
 signoff: prerequisites
 	$(MAKE) gds NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) eco NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) finish-gds
+	$(MAKE) rev2 NUM_CORES=$(SIGNOFF_CORES)
 	$(PYTHON) scripts/signoff_all.py --flow $(FLOW_WORK) --out $(FLOW_WORK)/signoff_all

@@ -92,3 +92,20 @@ $(REV2_RESULTS)/6_final.odb: $(REV2_RESULTS)/6_1_fill.odb $(REV2_REPORTS)/read_r
 
 $(REV2_CHIP_GDS): $(REV2_RESULTS)/6_final.odb scripts/finish_gds.py
 	$(PYTHON_EXE) scripts/finish_gds.py $(REV2_RESULTS)/6_final.gds $@ --work $(FLOW_WORK)/finished_rev2
+
+# Only the change, from a kept release 1.3 build: make rev2-kept KEPT=FOLDER,
+# where FOLDER holds release 1.3's eco results (6_final.odb, .v, .spef and
+# 6_1_fill.sdc). They are copied in as this build's release 1.3 database,
+# which the sign-off level's [frozen] table compares with.
+.PHONY: rev2-kept rev2-signoff
+rev2-kept:
+	@test -n "$(KEPT)" || { echo "rev2-kept: set KEPT to a kept release 1.3 eco results folder"; exit 1; }
+	mkdir -p $(ECO_RESULTS)
+	for file in 6_final.odb 6_final.v 6_final.spef 6_1_fill.sdc; do \
+	  cmp -s $(KEPT)/$$file $(ECO_RESULTS)/$$file || cp $(KEPT)/$$file $(ECO_RESULTS)/$$file || exit 1; \
+	done
+	$(MAKE) rev2 REV2_BASE=$(abspath $(KEPT))/6_final.odb
+
+# Sign-off of revision 2 and its own scripts
+rev2-signoff:
+	$(PYTHON) scripts/signoff_all.py --flow $(FLOW_WORK) --out $(FLOW_WORK)/signoff_all --levels ofdr_chip_rev2
