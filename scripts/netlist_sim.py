@@ -22,7 +22,8 @@ RESULTS = ROOT / "build/flow/results/ihp-sg13g2/ofdr_chip/base"
 FINAL_ODB = RESULTS / "6_final.odb"
 FINAL_NETLIST = RESULTS / "6_final.v"
 
-THREADS = 4
+# Tool threads, NUM_CORES when set
+THREADS = int(os.environ.get("NUM_CORES", "4"))
 BUILD_LIMIT_S = 1200
 LIBERTY = "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 PAD_MODELS = [ROOT / "tb/sim_cells.sv", ROOT / "tb/netlist/pad_ring.sv"]

@@ -138,7 +138,7 @@ def chains_from_odb(odb_path, out_dir):
         fail("openroad is not on the path")
     out_path = out_dir / "chains.json"
     out_path.unlink(missing_ok=True)
-    command = [openroad, "-python", "-exit", "-threads", "4", __file__, "--extract", str(odb_path), str(out_path)]
+    command = [openroad, "-python", "-exit", "-threads", str(netlist_sim.THREADS), __file__, "--extract", str(odb_path), str(out_path)]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=EXTRACT_LIMIT_S)
     except subprocess.TimeoutExpired:
