@@ -32,6 +32,8 @@ ROOT_GATE_SPREAD_UM = 60.0
 ROOT_ENABLE_UM = 50.0
 SPARE_CLUSTERS = (80, 120)
 SPARE_REACH_UM = 110.0
+# Cells that repair puts on scan and scan-enable nets
+REPEATER = re.compile(r"sg13g2_(buf|clkbuf|dlygate4sd\d)_\d+$")
 SPARE_KIT = {"tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi", "dff": "sg13g2_sdfrbp_1", "inv0": "sg13g2_inv_1",
              "inv1": "sg13g2_inv_4", "buf0": "sg13g2_buf_1", "buf1": "sg13g2_buf_4", "nand2": "sg13g2_nand2_1",
              "nor2": "sg13g2_nor2_1", "and2": "sg13g2_and2_1", "or2": "sg13g2_or2_1", "xor2": "sg13g2_xor2_1",
@@ -82,6 +84,11 @@ def main(path):
     die, core = block.getDieArea(), block.getCoreArea()
     um = lambda value: value / dbu
     print(f"check_floorplan: {path}")
+
+    # Routed databases are past the clock tree, which moves the root gates
+    routed = any(net.getWire() for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND"))
+    if routed:
+        print("check_floorplan: routed database")
 
     # Die and core
     core_w, core_h = um(core.dx()), um(core.dy())
@@ -232,12 +239,14 @@ def main(path):
         check(max(lengths) - min(lengths) <= 1, "chains balanced within one flop", f"{min(lengths)} to {max(lengths)}")
 
     # Root clock gates at the core centre, each beside its enable register
+    # The flow frees the gates for the clock tree, which moves each to its
+    # sinks, so a routed database is checked for the gates and registers only.
     centre = ((core.xMin() + core.xMax()) / 2, (core.yMin() + core.yMax()) / 2)
     gates = [inst for inst in insts if re.search(r"u_gate_[a-z_]+\.u_gate\.u_cell$", inst.getName())]
     far = []
     for gate in gates:
         gx, gy = gate.getLocation()
-        if max(abs(gx - centre[0]), abs(gy - centre[1])) > ROOT_GATE_SPREAD_UM * dbu:
+        if not routed and max(abs(gx - centre[0]), abs(gy - centre[1])) > ROOT_GATE_SPREAD_UM * dbu:
             far.append(gate.getName())
         prefix = gate.getName()[: -len(".u_gate.u_cell")]
         registers = [inst for inst in insts if inst.getName().startswith(prefix + ".enable") and inst.getMaster().isSequential()]
@@ -245,13 +254,17 @@ def main(path):
             far.append(prefix + " (no enable register)")
             continue
         rx, ry = registers[0].getLocation()
-        if abs(rx - gx) + abs(ry - gy) > ROOT_ENABLE_UM * dbu:
+        if not routed and abs(rx - gx) + abs(ry - gy) > ROOT_ENABLE_UM * dbu:
             far.append(registers[0].getName())
     check(len(gates) == ROOT_GATES, f"{ROOT_GATES} root clock gates", f"{len(gates)} found")
-    check(not far, f"root gates within {ROOT_GATE_SPREAD_UM:.0f} um of the core centre, enable registers within {ROOT_ENABLE_UM:.0f} um",
-          " ".join(far[:3]))
+    if routed:
+        print("check_floorplan: skip root gate and enable register positions, since the clock tree moves the gates")
+        check(not far, "every root gate has its enable register", " ".join(far[:3]))
+    else:
+        check(not far, f"root gates within {ROOT_GATE_SPREAD_UM:.0f} um of the core centre, enable registers within {ROOT_ENABLE_UM:.0f} um",
+              " ".join(far[:3]))
 
-    check_spares(block, insts, boxes, core, dbu)
+    check_spares(block, insts, boxes, core, dbu, routed)
 
     # Signal layers
     layers = (flow_setting("MIN_ROUTING_LAYER"), flow_setting("MAX_ROUTING_LAYER"))
@@ -288,7 +301,7 @@ def tapeout_flow():
     return value.strip() == "1"
 
 
-def check_spares(block, insts, boxes, core, dbu):
+def check_spares(block, insts, boxes, core, dbu, routed):
     """Spare clusters: kit, count, spread, keep-outs, ties and open outputs."""
     spares = [inst for inst in insts if inst.getName().startswith("spare_")]
     if not tapeout_flow():
@@ -310,6 +323,10 @@ def check_spares(block, insts, boxes, core, dbu):
           f"{SPARE_CLUSTERS[0]} to {SPARE_CLUSTERS[1]} spare clusters", f"{len(clusters)} clusters, {len(spares)} cells")
 
     # Ties, open outputs and dont_touch
+    # The flow lifts every dont_touch mark before the clock tree, so a routed
+    # database keeps the marks on the tie nets only.
+    if routed:
+        print("check_floorplan: skip the spare gates' dont_touch marks, which the flow lifts before the clock tree")
     wrong = []
     for name, cells in clusters.items():
         low = cells.get("tielo") and cells["tielo"].findITerm("L_LO").getNet()
@@ -322,12 +339,15 @@ def check_spares(block, insts, boxes, core, dbu):
                     wrong.append(f"{inst.getName()}/{term.getMTerm().getName()} not tied low")
                 if term.isOutputSignal() and kind != "tielo" and net is not None:
                     wrong.append(f"{inst.getName()}/{term.getMTerm().getName()} not open")
-            if inst.isDoNotTouch() != (kind != "dff"):
+            if not routed and inst.isDoNotTouch() != (kind != "dff"):
                 wrong.append(f"{inst.getName()} dont_touch {inst.isDoNotTouch()}")
         if low is not None and len([term for term in low.getITerms() if term.isInputSignal()]) != \
                 sum(1 for inst in cells.values() for term in inst.getITerms() if term.isInputSignal()):
             wrong.append(f"{low.getName()} reaches a cell outside its cluster")
-    check(not wrong, "spare inputs tied to their cluster's tie-low, outputs open, gates dont_touch", "; ".join(wrong[:3]))
+        if low is not None and routed and not low.isDoNotTouch():
+            wrong.append(f"{low.getName()} dont_touch False")
+    check(not wrong, "spare inputs tied to their cluster's tie-low, outputs open, "
+          + ("tie nets dont_touch" if routed else "gates dont_touch"), "; ".join(wrong[:3]))
 
     # Keep-outs
     keepouts = [blockage.getBBox() for blockage in block.getBlockages()] + list(boxes.values())
@@ -363,7 +383,7 @@ def loads(net):
         if not term.isInputSignal():
             continue
         master = term.getInst().getMaster().getName()
-        if re.match(r"sg13g2_buf_\d+$", master):
+        if REPEATER.match(master):
             output = term.getInst().findITerm("X").getNet()
             if output is not None:
                 found.extend(loads(output))
@@ -375,7 +395,7 @@ def loads(net):
 def driver_behind_buffers(net):
     """The cell that drives the net, looking back through buffers."""
     inst = net.getFirstOutput().getInst()
-    while re.match(r"sg13g2_buf_\d+$", inst.getMaster().getName()):
+    while REPEATER.match(inst.getMaster().getName()):
         inst = inst.findITerm("A").getNet().getFirstOutput().getInst()
     return inst
 
@@ -387,7 +407,7 @@ def reaches(term, source):
         if net == source:
             return True
         driver = net.getFirstOutput()
-        if driver is None or not re.match(r"sg13g2_buf_\d+$", driver.getInst().getMaster().getName()):
+        if driver is None or not REPEATER.match(driver.getInst().getMaster().getName()):
             return False
         net = driver.getInst().findITerm("A").getNet()
     return False
@@ -395,5 +415,5 @@ def reaches(term, source):
 
 if __name__ == "__main__":
     if len(sys.argv) != 2:
-        sys.exit("usage: scripts/check_floorplan.py PLACED.odb")
+        sys.exit("usage: scripts/check_floorplan.py PLACED_OR_FINAL.odb")
     main(sys.argv[1])
