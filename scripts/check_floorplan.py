@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Floorplan and scan check
 
+import argparse
 import os
 import re
 import shutil
@@ -17,6 +18,9 @@ except ImportError:
     os.execv(openroad, [openroad, "-python", "-exit", __file__, *sys.argv[1:]])
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import spares_used
 
 # Floorplan targets
 CORE_ASPECT = (1.35, 1.45)
@@ -32,12 +36,11 @@ ROOT_GATE_SPREAD_UM = 60.0
 ROOT_ENABLE_UM = 50.0
 SPARE_CLUSTERS = (80, 120)
 SPARE_REACH_UM = 110.0
+SPARE_KIT = spares_used.KIT
+# Up to three used spare flip-flops may join one chain
+USED_CHAIN_SPREAD = 4
 # Cells that repair puts on scan and scan-enable nets
 REPEATER = re.compile(r"sg13g2_(buf|clkbuf|dlygate4sd\d)_\d+$")
-SPARE_KIT = {"tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi", "dff": "sg13g2_sdfrbp_1", "inv0": "sg13g2_inv_1",
-             "inv1": "sg13g2_inv_4", "buf0": "sg13g2_buf_1", "buf1": "sg13g2_buf_4", "nand2": "sg13g2_nand2_1",
-             "nor2": "sg13g2_nor2_1", "and2": "sg13g2_and2_1", "or2": "sg13g2_or2_1", "xor2": "sg13g2_xor2_1",
-             "mux2": "sg13g2_mux2_1"}
 
 # Pad map: west and east from top to bottom, north and south from west to east
 PADS = {
@@ -74,10 +77,14 @@ def flow_setting(name):
     return match[1].strip() if match else None
 
 
-def main(path):
+def main(path, used_path=None):
     db = odb.dbDatabase.create()
     if not path.endswith(".odb") or not Path(path).is_file():
         sys.exit(f"check_floorplan: FAIL, {path} is no placed database")
+    try:
+        used = spares_used.read(used_path) if used_path else None
+    except spares_used.ListError as error:
+        sys.exit(f"check_floorplan: FAIL, {error}")
     odb.read_db(db, path)
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
@@ -89,6 +96,8 @@ def main(path):
     routed = any(net.getWire() for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND"))
     if routed:
         print("check_floorplan: routed database")
+    if used is not None:
+        print(f"check_floorplan: {len(used)} used spare cells listed in {used_path}")
 
     # Die and core
     core_w, core_h = um(core.dx()), um(core.dy())
@@ -200,14 +209,17 @@ def main(path):
     check(not bare, "an I/O filler on both sides of every supply pad", " ".join(sorted(set(bare))))
 
     # Scan chains
-    # Spare flip-flops stay out of the chains, with their scan pins tied low
+    # Spare flip-flops stay out of the chains, with their scan pins tied low,
+    # until the list of used spares names them
+    listed = set(used or ())
     flops = [inst for inst in insts if re.match(r"sg13g2_s?dfrbpq?_\d", inst.getMaster().getName())
-             and not inst.getName().startswith("spare_")]
+             and (not inst.getName().startswith("spare_") or inst.getName() in listed)]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sd")]
     check(not plain, "every flop a scan flop", f"{len(plain)} plain flops" if plain else f"{len(flops)} scan flops")
     scan_en = pads["scan_en"].findITerm("p2c").getNet() if "scan_en" in pads else None
     off = [inst.getName() for inst in insts if inst.getMaster().getName() in ("sg13g2_slgcp_1",) or inst.getMaster().getName().startswith("sg13g2_sdfrbp")
-           if not inst.getName().startswith("spare_") and not reaches(inst.findITerm("SCE"), scan_en)]
+           if (not inst.getName().startswith("spare_") or inst.getName() in listed)
+           and not reaches(inst.findITerm("SCE"), scan_en)]
     check(not off, "scan_en reaches every scan flop and clock gate", " ".join(off[:3]))
     lengths, chained = [], set()
     for chain in range(CHAINS):
@@ -235,8 +247,11 @@ def main(path):
         check(not ends_on_sync, f"chain {chain} does not end on a synchronizer's first stage", last.getName() if last else "")
         lengths.append(count)
     check(len(chained) == len(flops), "every scan flop in a chain", f"{len(chained)} of {len(flops)}")
-    if lengths:
+    if lengths and used is None:
         check(max(lengths) - min(lengths) <= 1, "chains balanced within one flop", f"{min(lengths)} to {max(lengths)}")
+    elif lengths:
+        check(max(lengths) - min(lengths) <= USED_CHAIN_SPREAD, f"chains balanced within {USED_CHAIN_SPREAD} flops",
+              f"{min(lengths)} to {max(lengths)}")
 
     # Root clock gates at the core centre, each beside its enable register
     # The flow frees the gates for the clock tree, which moves each to its
@@ -264,7 +279,13 @@ def main(path):
         check(not far, f"root gates within {ROOT_GATE_SPREAD_UM:.0f} um of the core centre, enable registers within {ROOT_ENABLE_UM:.0f} um",
               " ".join(far[:3]))
 
-    check_spares(block, insts, boxes, core, dbu, routed)
+    # Check the used spares against the design
+    if used is not None:
+        wrong = spares_used.problems(block, used)
+        check(not wrong, "every used spare present with its listed master and no longer tied",
+              "; ".join(wrong[:3]) if wrong else f"{len(used)} cells")
+
+    check_spares(block, insts, boxes, core, dbu, used or {}, routed)
 
     # Signal layers
     layers = (flow_setting("MIN_ROUTING_LAYER"), flow_setting("MAX_ROUTING_LAYER"))
@@ -301,7 +322,7 @@ def tapeout_flow():
     return value.strip() == "1"
 
 
-def check_spares(block, insts, boxes, core, dbu, routed):
+def check_spares(block, insts, boxes, core, dbu, used, routed):
     """Spare clusters: kit, count, spread, keep-outs, ties and open outputs."""
     spares = [inst for inst in insts if inst.getName().startswith("spare_")]
     if not tapeout_flow():
@@ -316,9 +337,25 @@ def check_spares(block, insts, boxes, core, dbu, routed):
             misnamed.append(inst.getName())
             continue
         clusters.setdefault(match[1], {})[match[2]] = inst
+
+    # Count used cells that the change renamed in the cluster they came from
+    for name, row in used.items():
+        inst = block.findInst(name)
+        if inst is None or name.startswith("spare_"):
+            continue
+        if row["kind"] in clusters.setdefault(row["cluster"], {}):
+            misnamed.append(f"{name} (a second {row['kind']} in {row['cluster']})")
+            continue
+        clusters[row["cluster"]][row["kind"]] = inst
     check(not misnamed, "every spare cell named by cluster and kit", " ".join(misnamed[:3]))
     partial = [name for name, cells in clusters.items() if set(cells) != set(SPARE_KIT)]
     check(not partial, f"every spare cluster holds the kit of {len(SPARE_KIT)} cells", " ".join(partial[:3]))
+    in_use = {}
+    for name, row in used.items():
+        in_use.setdefault(row["cluster"], []).append(row["kind"])
+    if in_use:
+        print(f"check_floorplan: {len(in_use)} spare clusters partly used: "
+              + ", ".join(f"{cluster} ({' '.join(sorted(kinds))})" for cluster, kinds in sorted(in_use.items())))
     check(SPARE_CLUSTERS[0] <= len(clusters) <= SPARE_CLUSTERS[1],
           f"{SPARE_CLUSTERS[0]} to {SPARE_CLUSTERS[1]} spare clusters", f"{len(clusters)} clusters, {len(spares)} cells")
 
@@ -330,7 +367,10 @@ def check_spares(block, insts, boxes, core, dbu, routed):
     wrong = []
     for name, cells in clusters.items():
         low = cells.get("tielo") and cells["tielo"].findITerm("L_LO").getNet()
+        members = {inst.getName() for inst in cells.values()}
         for kind, inst in cells.items():
+            if inst.getName() in used:
+                continue
             for term in inst.getITerms():
                 if term.getSigType() in ("POWER", "GROUND"):
                     continue
@@ -341,8 +381,8 @@ def check_spares(block, insts, boxes, core, dbu, routed):
                     wrong.append(f"{inst.getName()}/{term.getMTerm().getName()} not open")
             if not routed and inst.isDoNotTouch() != (kind != "dff"):
                 wrong.append(f"{inst.getName()} dont_touch {inst.isDoNotTouch()}")
-        if low is not None and len([term for term in low.getITerms() if term.isInputSignal()]) != \
-                sum(1 for inst in cells.values() for term in inst.getITerms() if term.isInputSignal()):
+        if low is not None and any(term.isInputSignal() and term.getInst().getName() not in members
+                                   for term in low.getITerms()):
             wrong.append(f"{low.getName()} reaches a cell outside its cluster")
         if low is not None and routed and not low.isDoNotTouch():
             wrong.append(f"{low.getName()} dont_touch False")
@@ -414,6 +454,8 @@ def reaches(term, source):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        sys.exit("usage: scripts/check_floorplan.py PLACED_OR_FINAL.odb")
-    main(sys.argv[1])
+    parser = argparse.ArgumentParser(description="Floorplan and scan check on a placed or routed database")
+    parser.add_argument("odb", help="placed or final database")
+    parser.add_argument("--spares-used", metavar="FILE", help="list of the spare cells that a change connected (CSV)")
+    args = parser.parse_args()
+    main(args.odb, args.spares_used)

@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 """Clock gating share
 
-Usage: python3 scripts/gating_share.py build/flow/results/ihp-sg13g2/ofdr_chip/base/3_place.odb
+Usage: python3 scripts/gating_share.py build/flow/results/ihp-sg13g2/ofdr_chip/base/3_place.odb [--spares-used FILE]
 """
 
+import argparse
 import os
 import re
 import shutil
 import sys
 from collections import Counter, defaultdict
+from pathlib import Path
 
 try:
     import odb
@@ -18,6 +20,10 @@ except ImportError:
     if not openroad:
         sys.exit("gating_share: FAIL, openroad is not on the path")
     os.execv(openroad, [openroad, "-python", "-exit", __file__, *sys.argv[1:]])
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import spares_used
 
 # Share of flip-flops behind a clock gate, from the power requirements
 REQUIRED_SHARE = 0.90
@@ -84,7 +90,9 @@ def trace(net, cache):
     return gates, source
 
 
-def unit_of(name):
+def unit_of(name, used):
+    if name in used:
+        return "used spares"
     if name.startswith("spare_"):
         return "spares"
     parts = name.split(".")
@@ -93,9 +101,13 @@ def unit_of(name):
     return parts[0] if len(parts) > 1 else "(top)"
 
 
-def main(path):
+def main(path, used_path=None):
     if not os.path.isfile(path):
         fail(f"{path} does not exist")
+    try:
+        used = spares_used.read(used_path) if used_path else {}
+    except spares_used.ListError as error:
+        fail(str(error))
     print(f"gating_share: reading {path}", flush=True)
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
@@ -105,29 +117,42 @@ def main(path):
     block = chip.getBlock()
     if block.findInst(CLOCK_PAD) is None:
         fail(f"{CLOCK_PAD} is not in the design")
+    if used_path:
+        wrong = spares_used.problems(block, used)
+        if wrong:
+            fail(f"{len(wrong)} faults in the list of used spares: " + "; ".join(wrong[:3]))
+        print(f"gating_share: {len(used)} used spare cells listed in {used_path}")
 
     # Trace every flip-flop clock
     cache = {}
     totals = defaultdict(Counter)
     ungated = Counter()
     masters = Counter()
+    used_clocks = []
+    live_spares = []
     for inst in block.getInsts():
         master = inst.getMaster().getName()
         if not FLOP.match(master):
             continue
         masters[master] += 1
-        unit = unit_of(inst.getName())
+        unit = unit_of(inst.getName(), used)
         clock = inst.findITerm("CLK")
         if clock is None or clock.getNet() is None:
             gates, source = 0, "open clock pin"
         else:
             gates, source = trace(clock.getNet(), cache)
         behind_gate = gates > 0 and source == "adc_clk pad"
+        if unit == "used spares":
+            through = f" through {gates} gate{'s' if gates > 1 else ''}" if gates else ""
+            used_clocks.append(f"{inst.getName()} ({used[inst.getName()]['function']}), clock from {source}{through}")
+        elif unit == "spares" and used_path and not source.startswith("sg13g2_tielo"):
+            live_spares.append(inst.getName())
         totals[unit]["flops"] += 1
         totals[unit]["gated"] += behind_gate
         if not behind_gate:
             through = f" (through {gates} gate{'s' if gates > 1 else ''})" if gates else ""
-            ungated[(unit, "its cluster's tie-low" if unit == "spares" else source + through)] += 1
+            tied = unit == "spares" and source.startswith("sg13g2_tielo")
+            ungated[(unit, "its cluster's tie-low" if tied else source + through)] += 1
 
     flops = sum(count["flops"] for count in totals.values())
     if flops == 0:
@@ -147,10 +172,18 @@ def main(path):
     for (unit, source), count in sorted(ungated.items(), key=lambda item: -item[1]):
         print(f"gating_share: ungated {count:5} in {unit}, clock from {source}")
 
+    for line in used_clocks:
+        print(f"gating_share: used spare {line}")
+
     # Only spare flip-flops may have their clock tied
     stray = sum(count for (unit, source), count in ungated.items() if unit != "spares" and source.startswith("sg13g2_tie"))
     if stray:
         fail(f"{stray} flip-flops outside the spare clusters have a tied clock")
+
+    # Every spare flip-flop clocked from outside its cluster must be listed
+    if live_spares:
+        fail(f"{len(live_spares)} spare flip-flops are clocked from outside their cluster but not listed as used "
+             f"({' '.join(live_spares[:3])})")
 
     if share < REQUIRED_SHARE:
         fail(f"{share:.1%} of flip-flops are behind a clock gate, below {REQUIRED_SHARE:.0%}")
@@ -158,6 +191,8 @@ def main(path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        fail("give one OpenROAD database (.odb)")
-    main(sys.argv[1])
+    parser = argparse.ArgumentParser(description="Share of flip-flops behind a clock gate")
+    parser.add_argument("odb", help="OpenROAD database")
+    parser.add_argument("--spares-used", metavar="FILE", help="list of the spare cells that a change connected (CSV)")
+    args = parser.parse_args()
+    main(args.odb, args.spares_used)

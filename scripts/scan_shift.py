@@ -2,6 +2,7 @@
 """Scan shift simulation
 
 Usage: python3 scripts/scan_shift.py [--odb FILE] [--netlist FILE] [--out DIR] [--margin N] [--seed N]
+                                    [--spares-used FILE]
 """
 
 import argparse
@@ -18,6 +19,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
 import netlist_sim
+import spares_used
 
 CHAIN_COUNT = 8
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
@@ -71,7 +73,7 @@ def driver_inst(net):
     return outputs[0].getInst() if len(outputs) == 1 else None
 
 
-def extract(odb_path, out_path):
+def extract(odb_path, out_path, used_path=None):
     import odb
 
     db = odb.dbDatabase.create()
@@ -79,11 +81,17 @@ def extract(odb_path, out_path):
     block = db.getChip().getBlock() if db.getChip() else None
     if block is None:
         raise SystemExit(f"{odb_path} holds no design")
-    # Spare flip-flops are left out of the chains by name
+    used = spares_used.read(used_path) if used_path else {}
+    wrong = spares_used.problems(block, used)
+
+    # Spare flip-flops are left out of the chains by name, unless listed as used
     flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())
-             and not inst.getName().startswith("spare_")]
-    spares = sum(1 for inst in block.getInsts() if inst.getName().startswith("spare_") and SCAN_FLOP.match(inst.getMaster().getName()))
-    print(f"scan_shift: {len(flops)} scan flops, {spares} spare flops left out", flush=True)
+             and (not inst.getName().startswith("spare_") or inst.getName() in used)]
+    spares = sum(1 for inst in block.getInsts() if inst.getName().startswith("spare_") and inst.getName() not in used
+                 and SCAN_FLOP.match(inst.getMaster().getName()))
+    listed = sum(1 for inst in flops if inst.getName() in used)
+    print(f"scan_shift: {len(flops)} scan flops" + (f" ({listed} used spares)" if used_path else "")
+          + f", {spares} spare flops left out", flush=True)
     chains = []
     for chain in range(CHAIN_COUNT):
         result = {"chain": chain, "flops": [], "parities": [], "parity": 0, "error": None}
@@ -129,16 +137,19 @@ def extract(odb_path, out_path):
                 result["error"] = f"{inst.getName()} has no Q net"
                 break
         result["parity"] = int(parity)
-    Path(out_path).write_text(json.dumps({"total": len(flops), "chains": chains}, indent=1))
+    Path(out_path).write_text(json.dumps({"total": len(flops), "chains": chains, "used_flops": listed,
+                                          "used_faults": wrong}, indent=1))
 
 
-def chains_from_odb(odb_path, out_dir):
+def chains_from_odb(odb_path, out_dir, used_path=None):
     openroad = shutil.which("openroad")
     if not openroad:
         fail("openroad is not on the path")
     out_path = out_dir / "chains.json"
     out_path.unlink(missing_ok=True)
     command = [openroad, "-python", "-exit", "-threads", str(netlist_sim.THREADS), __file__, "--extract", str(odb_path), str(out_path)]
+    if used_path:
+        command.append(str(used_path))
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=EXTRACT_LIMIT_S)
     except subprocess.TimeoutExpired:
@@ -169,16 +180,27 @@ def main():
     parser.add_argument("--out", type=Path, default=netlist_sim.BUILD / "scan", help="work folder")
     parser.add_argument("--margin", type=int, default=64, help="pattern bits beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares-used", type=Path, metavar="FILE",
+                        help="list of the spare cells that a change connected (CSV)")
     args = parser.parse_args()
     started = time.monotonic()
     args.out = args.out.absolute()
     args.out.mkdir(parents=True, exist_ok=True)
     if not args.odb.exists():
         fail(f"{args.odb} does not exist")
+    if args.spares_used:
+        try:
+            used = spares_used.read(args.spares_used)
+        except spares_used.ListError as error:
+            fail(str(error))
+        say(f"{len(used)} used spare cells listed in {args.spares_used}")
 
     # Read the chains from the database
     say(f"reading chains from {args.odb}")
-    extracted = chains_from_odb(args.odb.resolve(), args.out)
+    extracted = chains_from_odb(args.odb.resolve(), args.out, args.spares_used and args.spares_used.resolve())
+    if extracted["used_faults"]:
+        fail(f"{len(extracted['used_faults'])} faults in the list of used spares: "
+             + "; ".join(extracted["used_faults"][:3]))
     chains = extracted["chains"]
     broken = [chain for chain in chains if chain["error"]]
     for chain in chains:
@@ -188,8 +210,11 @@ def main():
         fail("; ".join(f"chain {chain['chain']} {chain['error']}" for chain in broken))
     lengths = [len(chain["flops"]) for chain in chains]
     stitched = sum(lengths)
-    say(f"{stitched} flops on {CHAIN_COUNT} chains, {extracted['total']} scan flops in the design, "
+    with_used = f" ({extracted['used_flops']} used spares)" if args.spares_used else ""
+    say(f"{stitched} flops on {CHAIN_COUNT} chains, {extracted['total']} scan flops in the design{with_used}, "
         f"lengths {min(lengths)} to {max(lengths)}")
+    if stitched > extracted["total"]:
+        fail(f"the chains hold {stitched} flops against {extracted['total']} scan flops in the design")
     if stitched != extracted["total"]:
         fail(f"{extracted['total'] - stitched} scan flops are on no chain")
     if min(lengths) == 0:
@@ -312,7 +337,7 @@ def main():
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 4 and sys.argv[1] == "--extract":
-        extract(sys.argv[2], sys.argv[3])
+    if len(sys.argv) in (4, 5) and sys.argv[1] == "--extract":
+        extract(*sys.argv[2:])
     else:
         main()
