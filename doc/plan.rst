@@ -470,6 +470,21 @@ every cluster, 80 to 120 clusters, the ties and open outputs, the keep-outs
 and the 110 um spread. The sign-off configuration has no allowance entry for
 the spares, since none of its checks reports them.
 
+The metal-only change of layout revision 2 writes a list of the spare cells
+that it connects, a CSV file with the columns ``instance``, ``master``,
+``cluster`` and ``function``. The floorplan check, the scan shift simulation
+and the gating share take it with ``--spares-used FILE``. Every listed cell
+must be in the design with its listed master, and its inputs must no longer
+all sit on the tie-low. A listed flip-flop counts as a scan flop that must be
+on a chain, the gating share counts it by its own clock source, and its
+cluster is reported as partly used. The change stitches each new flip-flop
+between two neighbours of a chain, and up to three may join one chain, so with
+the list the chains may differ by four flip-flops. The floorplan check also
+runs on a routed database. There it checks each root gate for its enable
+register rather than its position, and the tie nets rather than the gates
+for dont_touch, because the flow frees both before the clock tree (run
+``spares_used_checks``).
+
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) go in with the final
 fill, after the repair rounds and their final read. The first candidate of
 release 1.3 (run ``make_r13c``) filled every gap before detailed routing and

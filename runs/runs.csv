@@ -114,3 +114,5 @@ compare_r13d,make_adopt2's and make_r13d's signed-off databases on their sign-of
 grid_current_r13d,make_r13d's sign-off grid analysis and final database; scripts/grid_current.py --temperature 105 (step of signoff_all),PASS: 26 items within their limits; 10 unchecked (pads); worst VSS Metal1 0.677 of 1.385 mA/um (49%),not timed,not timed,not timed,not measured,not run,3166275,not measured,grid_current_r13d.rst
 model_compare_r13d,make_r13d's hand-off views (12 views; 291 MB; check_views PASS) written into build/flow/handoff_early beside the release bars; scripts/compare_models.py,PASS: every port within 0.050 ns of flat timing at slow; typ and fast; largest +0.0445 ns (out_data[7] hold; slow),not timed,not timed,not timed,not measured,not run,3166275,not measured,make_r13d.rst
 release_r13d,make_r13d's clone after its recorded sign-off; signoff run --release -j 6,SIGNOFF PASS 29 passed (record 20 of 20) in 42 min,+0.262 (signoff),0,+0.027 (signoff),not measured,0 (signoff drc),3166275,943501,make_r13d.rst
+spares_used_final,make_r13d's eco/6_final.odb and 6_final.v without a list of used spares; tests/spares_used.sh (NUM_CORES=3),check_floorplan PASS on the routed database (root gate positions and gate dont_touch skipped; 12 misses before); scan_shift PASS (8 chains of 672 to 673); gating_share PASS (95.0% of 5491),not timed,not timed,not timed,not measured,not run,3166275,not measured,spares_used_checks.rst
+spares_used_checks,copy of make_r13d's eco/6_final.odb with spare_c3_r5_dff stitched into chain 1 (new nets unrouted); tests/spares_used.sh (NUM_CORES=3),with the list all three PASS (chains 672 to 674; 5382 flops); without it check_floorplan FAIL 3 misses (flop count; chain balance; ties) and scan_shift FAIL; still-tied; wrong-master and missing-cell lists fail all three,not timed,not timed,not timed,not measured,not run,3166275,not measured,spares_used_checks.rst
