@@ -216,3 +216,41 @@ ones), the electrical limits at typical and fast (the slow corner binds),
 fast hold under the scaled layer values, the rounds' extraction against
 sign-off's, LVS, antennas, spares and the floorplan check with locked decaps
 placed after the rounds, and the amount derivation.
+
+Review of the metal-only change (release 1.4)
+----------------------------------------------
+
+.. table::
+
+   ===  ===================================================  ========  ==================================================  ===================================================
+   No.  Failing case                                         Severity  Fix                                                 Covered by
+   ===  ===================================================  ========  ==================================================  ===================================================
+    28  ``active`` falls in every gap between sweeps, not    high      The bit is named ``drained`` and specified as set   patched bench: partial-load gaps give one set per
+        only at the end of a burst: at partial load                    whenever the datapath stops. The reason is the      sweep, back-to-back sweeps none (run
+        (2,048-sample sweeps, an equal gap) it is low for              idle work between bursts (BIST, bank read,          ``bench_drained``)
+        about 1,820 of every 4,096 cycles, so a bit called             configuration), and the host enables its mask when
+        end of burst fires about 24,400 times a second                 it ends a burst
+        while the burst runs
+    29  A soft reset in mid-sweep clears the sticky bits in  medium    The set is blocked while ``CTRL.soft_reset`` is 1   patched bench: soft reset in mid-sweep and after
+        the cycle of the CTRL write, but ``active`` falls                                                                  the stop (run ``bench_drained``); patch check
+        two cycles later, so ``drained`` would be set after                                                                ``no_soft_reset_block`` (run ``rev2_patch_bad``)
+        every soft reset
+    30  ``active`` includes ``rise`` and                     medium    The set is blocked while BIST runs as well. The     patched bench: ``sweep_sync`` pulses during BIST
+        ``rise_registered``, so a ``sweep_sync`` edge                  specification states the remaining case (BIST or    and during a soft reset (run ``bench_drained``)
+        dropped during BIST or a held soft reset raises it             the soft reset ends in those two cycles)
+        for two cycles, and its fall would set ``drained``
+        with no sweep run
+    31  On the changed database the floorplan check fails    medium    The change writes the list of spares it uses, and   tests/spares_used.sh (run ``spares_used_checks``);
+        chain balance, the flip-flop count and the spare               the floorplan, scan and gating checks take it. New  the checks on the changed database (run
+        tie rule, since used spares are chained but not                flip-flops go between two neighbours, never at a    ``rev2_kept``)
+        counted and no longer tied                                     chain's end, and chains may differ by up to four
+    32  ``[frozen]`` excepting only the spare flip-flops     medium    Every spare that joins the tree is excepted with    sign-off of ``ofdr_chip_rev2`` on the changed
+        from ``clock_tree`` fails on a spare ``buf_4``                 its reason. The leaf of the STATUS clock had room,  database (run ``rev2_kept``)
+        leaf, and an all-layer fallback fails the goals of             so no ``buf_4`` joins, and no part needed the
+        zero added and removed cells                                   fallback
+    33  No tie cell holds the ID, since synthesis folds the  low       The gates were counted by type from the patched     plan section on revision 2; scripts/rev2_patch.py
+        constant into the read path, so its two bits and               synthesis and the frozen netlist's nets before the  (runs ``rev2_patch``, ``rev2_patch_bad``)
+        the bit 6 reads at addresses 2 and 3 need decodes,             script was written. The decodes of addresses 0, 2
+        which spreads the change over more clusters than               and 3 exist as nets, and 19 cells fit three
+        one for each flip-flop                                         clusters
+   ===  ===================================================  ========  ==================================================  ===================================================

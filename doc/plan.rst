@@ -567,6 +567,93 @@ No limit is given at the 125 C of the slow corner, so the grid is checked at
 its supply pads, so each core supply pad's current is reported and left
 unchecked.
 
+Layout revision 2, a metal-only change (release 1.4)
+----------------------------------------------------
+
+Release 1.3 (commit 327a2d7, run ``make_r13d``) is the frozen design.
+Release 1.4 adds the sticky bit ``STATUS.drained``, its mask bit
+``IRQ_MASK[6]`` and the ID 0x0FD20002, as specified in the interface
+document (Registers). The reason is the work that a host does between
+bursts: BIST, a read of the idle bank and a change of configuration wait
+until the chip is idle, and with the bit on ``irq`` the host starts that work
+on the interrupt instead of polling ``STATUS.active`` over SPI, where each
+poll is a 48-bit frame of about 2 us. The change is made in metal on release
+1.3's routed database, with its spare cells, and its layout is revision 2.
+
+Method
+~~~~~~
+
+The frozen RTL, model and testbench stay as they are, and ``make`` rebuilds
+release 1.3 from them. The changes to the RTL (``reg_file.sv``), the model,
+the testbench and the design description are patches under ``eco/``, which
+``make rev2-copy`` applies to a copy under ``build/rev2``, where the bench
+vectors are generated again from the patched model. The copy is
+synthesised by the frozen synthesis script (``make rev2-synth``), and that
+netlist is the reference for equivalence.
+
+No tool computes a functional patch, so the change is written as a list of
+spare-kit cells in ``scripts/rev2_patch.py``. The script finds the frozen
+layout's nets that the change reads by their function, in random simulation
+of the final netlist with patterns biased towards served SPI requests and
+towards the reset state: the address decodes of ``ID``, ``STATUS`` and
+``IRQ_MASK``, the ``STATUS`` write strobe, the soft-reset clear, the
+``IRQ_MASK`` load enable, ``active`` and its complement, and data bit 6 after
+its hold cells. It finds by their place in the cone the read terms of data
+bits 0, 1 and 6 (the input of the gate that joins them with the read
+qualifier that every bit shares) and a partial OR of ``STATUS`` and
+``IRQ_MASK`` at ``irq``'s D pin. It then compares the next state of every
+register of the register file, with the patch applied, against the patched
+synthesis over 4,096 patterns, and fails on any difference
+(``tests/rev2_patch_bad.py`` shows four spoilt patches caught).
+
+The flow stage ``flow/rev2_eco.tcl`` reads release 1.3's final database,
+takes each cell from the spare cluster nearest the ``STATUS`` flip-flops that
+still has one of its kind, and connects it. The three flip-flops take their
+clock from the leaf of the ``STATUS`` clock with the most room under the
+fanout limit of 8, and their reset and scan enable from the register file's
+nets with room. They are stitched into the scan chain ahead of a ``STATUS``
+flip-flop on that leaf, so that the shift hops among them see no skew. The
+stage destroys the wires of every net whose pins changed, including the
+clusters' tie-low nets, and routes them again (incremental global route,
+then detailed route). A rerouted net that breaks the antenna rule stops the
+stage, since a diode would be a new cell. No cell is added, removed, moved
+or resized, and the fill, the decaps and the seal ring stay in place. The
+stage writes the list of the spares it used, which the floorplan check, the
+scan checks and the gating share take. The final read then times every mode
+at every corner, as after the repair rounds, and the frozen finishing steps
+write the GDS in the flow variant ``rev2``.
+
+Cells of the change
+~~~~~~~~~~~~~~~~~~~
+
+The ID constant is folded into the read path by synthesis, so no tie cell
+holds it. The decodes of addresses 0, 2 and 3 exist as nets in the frozen
+layout, so the two ID bits need one gate each, and the reads of bit 6 need
+three. The gates were counted by type before the stage was written, and the
+19 cells fit the kit of three clusters:
+
+.. table:: Spare cells used, by cluster
+
+   ===============  ======  =======================================================
+   Cluster          Range   Cells and their functions
+   ===============  ======  =======================================================
+   ``spare_c3_r5``  83 um   ``sdfrbp_1`` last value of ``active``, ``nand2`` write of 1
+                            to bit 6, ``inv`` and ``and2`` keep term, ``nor2`` fall of
+                            ``active``, ``or2`` next ``drained``, ``mux2`` next mask
+   ``spare_c3_r6``  93 um   ``sdfrbp_1`` ``STATUS[6]``, ``nand2`` clear terms, ``nor2``
+                            neither soft reset nor BIST, ``and2`` set term, ``mux2`` and
+                            ``or2`` read of bit 6
+   ``spare_c4_r6``  129 um  ``sdfrbp_1`` ``IRQ_MASK[6]``, ``nand2`` and ``and2`` term at
+                            ``irq``, ``nor2`` read of ``STATUS[6]``, ``or2`` ID bit 1,
+                            ``mux2`` ID bit 0
+   ===============  ======  =======================================================
+
+Range is the distance of the cluster's tie cell from the centre of the
+``STATUS`` flip-flops at (931.0, 1260.6) um. The ``irq`` term enters the cone
+of ``irq``'s D pin at an input of its last gate, ahead of any hold cell, and
+the term stays inside the two-cycle ``irq`` path, whose proof is run again on
+the patched RTL (``make rev2-irq-proof``).
+
 Test
 ----
 

@@ -109,3 +109,9 @@ rev2-kept:
 # Sign-off of revision 2 and its own scripts
 rev2-signoff:
 	$(PYTHON) scripts/signoff_all.py --flow $(FLOW_WORK) --out $(FLOW_WORK)/signoff_all --levels ofdr_chip_rev2
+
+# Hand-off views of revision 2, read back and compared with flat timing
+.PHONY: rev2-handoff
+rev2-handoff:
+	$(MAKE) handoff check-views compare-models HANDOFF_ODB=$(REV2_RESULTS)/6_final.odb \
+	  HANDOFF_GDS=$(REV2_CHIP_GDS) HANDOFF_DIR=$(FLOW_WORK)/handoff_rev2
