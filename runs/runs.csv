@@ -114,3 +114,17 @@ compare_r13d,make_adopt2's and make_r13d's signed-off databases on their sign-of
 grid_current_r13d,make_r13d's sign-off grid analysis and final database; scripts/grid_current.py --temperature 105 (step of signoff_all),PASS: 26 items within their limits; 10 unchecked (pads); worst VSS Metal1 0.677 of 1.385 mA/um (49%),not timed,not timed,not timed,not measured,not run,3166275,not measured,grid_current_r13d.rst
 model_compare_r13d,make_r13d's hand-off views (12 views; 291 MB; check_views PASS) written into build/flow/handoff_early beside the release bars; scripts/compare_models.py,PASS: every port within 0.050 ns of flat timing at slow; typ and fast; largest +0.0445 ns (out_data[7] hold; slow),not timed,not timed,not timed,not measured,not run,3166275,not measured,make_r13d.rst
 release_r13d,make_r13d's clone after its recorded sign-off; signoff run --release -j 6,SIGNOFF PASS 29 passed (record 20 of 20) in 42 min,+0.262 (signoff),0,+0.027 (signoff),not measured,0 (signoff drc),3166275,943501,make_r13d.rst
+rev2_bench_base,layout revision 2 patched copy (build/rev2) on commit 90d73a1,make rev2-copy rev2-bench: bench PASS 16 of 16; 191522 cycles in 12 runs,not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+rev2_bench_drained,layout revision 2 patched copy (build/rev2) with the drained cases (commit 97407d2),make rev2-copy rev2-bench: bench PASS 16 of 16; 201260 cycles in 12 runs; generator 0 differences from the specified values,not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+drained_model_rev1,frozen model of layout revision 1 with the generator of commit 97407d2 (scratch copy),tb/gen_cases.py: exit 1 with 24 differences from the specified values (expected failure),not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_never_set,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: drained never set,"signoff --only lock,design,bench: FAIL with 9 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_soft_reset,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: drained set during soft reset,"signoff --only lock,design,bench: FAIL with 2 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_bist_busy,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: drained set during BIST,"signoff --only lock,design,bench: FAIL with 1 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_no_edge,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: drained set whenever active is low,"signoff --only lock,design,bench: FAIL with 8 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_clear_wins,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: write of 1 wins over the set,"signoff --only lock,design,bench: FAIL with 1 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_late_set,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: drained set one edge late,"signoff --only lock,design,bench: FAIL with 1 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_mask6,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: IRQ_MASK[6] not stored,"signoff --only lock,design,bench: FAIL with 1 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_id,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: ID left at 0x0FD20001,"signoff --only lock,design,bench: FAIL with 2 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+rev2_mut,layout revision 2 patched copy (build/rev2) of commit 97407d2,"signoff --only lock,design,bench,coverage,mutants -j 4 (PARTIAL with every check run passing; mutants 26 of 30 and 14 of 20, 266 s; coverage 99.5 and 99.0%)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+rev2_mut_seed2,layout revision 2 patched copy (build/rev2) before the no_step case,signoff --only lock to mutants --seed 2: mutants FAIL 24 of 30 (bar 85%) and 14 of 20; reg_file survivors 3 (caught by the no_step case) and 101,not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+rev2_mut_seed3,layout revision 2 patched copy (build/rev2) before the no_step case,signoff --only lock to mutants --seed 3: mutants FAIL 24 of 30 and 11 of 20; no reg_file survivor,not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
