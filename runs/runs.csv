@@ -117,3 +117,17 @@ release_r13d,make_r13d's clone after its recorded sign-off; signoff run --releas
 grid_current_trace,make_adopt2's and make_r13d's final databases and sign-off VSS currents; flow/trials/grid_current_trace (VSS solved at the kit's layer values with 54 mW by area; 1 to 3 threads),grid identical (116766 shapes); worst VSS Metal1 segment is hold16002's VSS finger between decaps; segment 0.1759 mA at sign-off (0.1553 plain load) against 0.0100 with the decap pins off and 0.0005 with their metal kept as wires; cause the solver's pin nodes; no patch,not timed,not timed,not timed,not measured,not run,3166275,not measured,grid_current_trace.rst
 spares_used_final,make_r13d's eco/6_final.odb and 6_final.v without a list of used spares; tests/spares_used.sh (NUM_CORES=3),check_floorplan PASS on the routed database (root gate positions and gate dont_touch skipped; 12 misses before); scan_shift PASS (8 chains of 672 to 673); gating_share PASS (95.0% of 5491),not timed,not timed,not timed,not measured,not run,3166275,not measured,spares_used_checks.rst
 spares_used_checks,copy of make_r13d's eco/6_final.odb with spare_c3_r5_dff stitched into chain 1 (new nets unrouted); tests/spares_used.sh (NUM_CORES=3),with the list all three PASS (chains 672 to 674; 5382 flops); without it check_floorplan FAIL 3 misses (flop count; chain balance; ties) and scan_shift FAIL; still-tied; wrong-master and missing-cell lists fail all three,not timed,not timed,not timed,not measured,not run,3166275,not measured,spares_used_checks.rst
+rev2_bench_base,layout revision 2 patched copy (build/rev2) on commit 90d73a1,make rev2-copy rev2-bench: bench PASS 16 of 16; 191522 cycles in 12 runs,not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+rev2_bench_drained,layout revision 2 patched copy (build/rev2) with the drained cases (commit 97407d2),make rev2-copy rev2-bench: bench PASS 16 of 16; 201260 cycles in 12 runs; generator 0 differences from the specified values,not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+drained_model_rev1,frozen model of layout revision 1 with the generator of commit 97407d2 (scratch copy),tb/gen_cases.py: exit 1 with 24 differences from the specified values (expected failure),not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_never_set,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: drained never set,"signoff --only lock,design,bench: FAIL with 9 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_soft_reset,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: drained set during soft reset,"signoff --only lock,design,bench: FAIL with 2 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_bist_busy,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: drained set during BIST,"signoff --only lock,design,bench: FAIL with 1 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_no_edge,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: drained set whenever active is low,"signoff --only lock,design,bench: FAIL with 8 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_clear_wins,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: write of 1 wins over the set,"signoff --only lock,design,bench: FAIL with 1 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_late_set,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: drained set one edge late,"signoff --only lock,design,bench: FAIL with 1 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_mask6,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: IRQ_MASK[6] not stored,"signoff --only lock,design,bench: FAIL with 1 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+bad_id,layout revision 2 patched copy (build/rev2) of commit 97407d2 with one wrong line in reg_file: ID left at 0x0FD20001,"signoff --only lock,design,bench: FAIL with 2 of 12 runs failing (expected failure)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+rev2_mut,layout revision 2 patched copy (build/rev2) of commit 97407d2,"signoff --only lock,design,bench,coverage,mutants -j 4 (PARTIAL with every check run passing; mutants 26 of 30 and 14 of 20, 266 s; coverage 99.5 and 99.0%)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+rev2_mut_seed2,layout revision 2 patched copy (build/rev2) before the no_step case,signoff --only lock to mutants --seed 2: mutants FAIL 24 of 30 (bar 85%) and 14 of 20; reg_file survivors 3 (caught by the no_step case) and 101,not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
+rev2_mut_seed3,layout revision 2 patched copy (build/rev2) before the no_step case,signoff --only lock to mutants --seed 3: mutants FAIL 24 of 30 and 11 of 20; no reg_file survivor,not timed,not timed,not timed,not placed,not routed,not placed,not placed,bench_drained.rst
