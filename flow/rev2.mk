@@ -48,7 +48,15 @@ REV2_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: rev2-synth
 rev2-synth: $(REV2_RESULTS)/1_2_yosys.v
 
-$(REV2_RESULTS)/1_2_yosys.v: $(REV2)/patched.stamp flow/synth.tcl
+# The copy is made afresh whenever a source's date changes, so synthesis
+# follows a digest of the copy's RTL, which is rewritten only when the
+# content differs.
+$(REV2)/rtl.sha256: $(REV2)/patched.stamp
+	cd $(REV2) && sha256sum $$(cat rtl/files.f) > rtl.sha256.new
+	cmp -s $(REV2)/rtl.sha256.new $@ || mv $(REV2)/rtl.sha256.new $@
+	rm -f $(REV2)/rtl.sha256.new
+
+$(REV2_RESULTS)/1_2_yosys.v: $(REV2)/rtl.sha256 flow/synth.tcl
 	$(REV2_ORFS) synth
 
 # The change on release 1.3's final database
