@@ -298,7 +298,7 @@ global_route -end_incremental -congestion_report_file $::env(REV2_REPORTS)/rev2_
 # Route the touched nets
 # Antenna repair would add diodes, which a metal-only change cannot, so a
 # violation stops the stage.
-detailed_route -verbose 1 -output_drc $::env(REV2_REPORTS)/rev2_drc.rpt
+detailed_route -verbose 1 -output_drc $::env(REV2_REPORTS)/rev2_drc.rpt -drc_report_iter_step 1
 if {[check_antennas]} {
   error "rev2: the rerouted nets break the antenna rules"
 }
