@@ -146,14 +146,45 @@ foreach entry $used {
 }
 
 # Connect the inputs
-# An input left on "tie_low" stays on its cluster's tie-low net.
-proc input_net {label cluster} {
-  upvar 1 net_of net_of rev2_nets rev2_nets
+# An input left on "tie_low" stays on its cluster's tie-low net. A net with
+# copies of equal function is taken from the copy whose driver is nearest the
+# spare cell and still has room under the fanout limit.
+set fanout_limit 8
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc input_net {label cluster spare} {
+  upvar 1 net_of net_of rev2_nets rev2_nets rev2_choices rev2_choices fanout_limit limit
   if {$label eq "tie_low"} {
     return [find_net ${cluster}_low]
   }
   if {[info exists net_of($label)]} {
     return $net_of($label)
+  }
+  if {[dict exists $rev2_choices $label]} {
+    lassign [centre $spare] x y
+    set best ""
+    foreach name [dict get $rev2_choices $label] {
+      set net [find_net $name]
+      set driver [driver_of $net]
+      if {$driver eq "" || [llength [$net getITerms]] - 1 >= $limit} {
+        continue
+      }
+      lassign [centre $driver] driver_x driver_y
+      set distance [expr {hypot($driver_x - $x, $driver_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+    if {$best eq ""} {
+      error "rev2: no copy of $label has room"
+    }
+    return [lindex $best 1]
   }
   if {[dict exists $rev2_nets $label]} {
     return [find_net [dict get $rev2_nets $label]]
@@ -169,14 +200,15 @@ foreach gate $rev2_gates {
   foreach {pin label} $pins {
     set iterm [$spare findITerm $pin]
     $iterm disconnect
-    $iterm connect [input_net $label $cluster_of($name)]
+    set net [input_net $label $cluster_of($name) $spare]
+    $iterm connect $net
+    puts "rev2: $name/$pin from [$net getName]"
   }
 }
 
 # Clock, reset and scan enable of the new flip-flops
 # Each comes from a net that already serves the STATUS flip-flops, with room
 # under the Liberty fanout limit of 8.
-set fanout_limit 8
 proc net_with_room {pin flops needed} {
   upvar 1 fanout_limit limit
   set best ""

@@ -294,6 +294,45 @@ def find_nets(final, simulator, synth, synth_simulator):
     return found
 
 
+# Nets that any copy of equal function may stand for. The flow stage takes
+# the copy nearest each spare cell with room under the fanout limit, so that
+# a new load lands on a leaf near the change and not on a long trunk (on the
+# soft reset's own flip-flop output, one load took 0.21 ns from the
+# estimator's address paths at the slow corner, run rev2_dev).
+CHOICE_LABELS = ("active", "active_n", "addr0", "addr2", "addr2_n", "addr3", "bist_busy", "ctrl_clear_n",
+                 "mask_write", "soft_reset", "status_write")
+FANOUT_LIMIT = 8
+
+
+def choices(final, simulator, found):
+    """Copies of each flexible net, leaves first, each with room for the loads that the patch adds."""
+    uses = {}
+    for _, _, inputs in PATCH:
+        for net in inputs.values():
+            uses[net] = uses.get(net, 0) + 1
+    nets = [net for net in final.driver if not final.sequential(final.driver[net][0])]
+    result = {}
+    for label in CHOICE_LABELS:
+        if label not in uses:
+            continue
+        function = simulator.value(found[label])
+        candidates = {found[label]} | {net for net in nets if simulator.value(net) == function}
+        usable = []
+        for net in candidates:
+            loads = final.loads.get(net, [])
+            driver = final.driver.get(net)
+            if driver and final.insts[driver[0]][0].startswith("sg13g2_dlygate"):
+                continue
+            if len(loads) + uses[label] > FANOUT_LIMIT:
+                continue
+            trunk = any(re.match(r"sg13g2_(buf|dlygate)", final.insts[inst][0]) for inst, _ in loads)
+            usable.append((trunk, len(loads), net))
+        if not usable:
+            sys.exit(f"rev2_patch: FAIL, no copy of {label} has room for a load")
+        result[label] = [net for _, _, net in sorted(usable)]
+    return result
+
+
 def hold_depth(netlist, net):
     depth = 0
     while net in netlist.driver:
@@ -426,6 +465,9 @@ def main():
     found = find_nets(final, Simulator(final, seed), synth, Simulator(synth, seed))
     for label in sorted(found):
         print(f"rev2_patch: {label:22s} {found[label]}")
+    copies = choices(final, Simulator(final, seed), found)
+    for label in sorted(copies):
+        print(f"rev2_patch: {label:22s} {len(copies[label])} copies with room: {' '.join(copies[label][:6])}")
 
     compared, failures = check(final, synth, found)
     print(f"rev2_patch: {compared} registers of the register file compared with the patched synthesis over {PATTERNS} random patterns")
@@ -442,6 +484,10 @@ def main():
     for label in sorted(found):
         if "@" not in label:
             lines.append(f"  {label} {{{found[label]}}}")
+    lines.append("}")
+    lines.append("set rev2_choices {")
+    for label in sorted(copies):
+        lines.append(f"  {label} {{{' '.join(copies[label])}}}")
     lines.append("}")
     lines.append("set rev2_gates {")
     for name, kind, inputs in PATCH:
