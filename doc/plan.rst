@@ -654,6 +654,36 @@ of ``irq``'s D pin at an input of its last gate, ahead of any hold cell, and
 the term stays inside the two-cycle ``irq`` path, whose proof is run again on
 the patched RTL (``make rev2-irq-proof``).
 
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/rev2_paths.tcl`` times the worst path through each used spare's
+output on the final read's extraction (run ``rev2_kept``). The worst setup
+path runs from the output framer's write pointer through ``active`` and the
+fall term to ``STATUS[6]``. The worst hold paths are the scan hops between
+the new flip-flops, which share a clock leaf, and in ``shift`` the address
+path into ``IRQ_MASK[6]``.
+
+.. table:: Worst paths through the spare cells
+
+   ======  ========  ===============  ==============
+   Corner  Mode      Setup (ns)       Hold (ns)
+   ======  ========  ===============  ==============
+   slow    func      +2.228           +0.655
+   typ     func      +5.218           +0.370
+   fast    func      +6.913           +0.213
+   slow    shift     +32.228          +0.655
+   fast    shift     +36.913          +0.193
+   ======  ========  ===============  ==============
+
+One load on the soft reset's own flip-flop output, in the first version of
+the stage, slowed that trunk by 0.21 ns and took the slow-corner setup slack
+of the estimator's ``hist_b_addr`` paths from +0.59 to +0.38 ns (run
+``rev2_dev``). Each net that has copies of equal function is now taken from
+the copy nearest the spare cell with room under the fanout limit, which for
+the soft reset is a leaf of its buffer tree, and the slack is back at
++0.58 ns.
+
 Test
 ----
 
