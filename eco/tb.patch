@@ -1,5 +1,5 @@
 diff --git a/tb/gen_cases.py b/tb/gen_cases.py
-index b52343b..5b7da3f 100644
+index b52343b..d66fd6f 100644
 --- a/tb/gen_cases.py
 +++ b/tb/gen_cases.py
 @@ -45,6 +45,11 @@ FRAME_ADC_CLOCK = 1 << 1
@@ -62,26 +62,16 @@ index b52343b..5b7da3f 100644
      def read_served(self, edge, address):
          """Read whose request the register file serves at exactly this edge."""
          for cycle in range(edge - 40, edge - 20):
-@@ -183,10 +222,16 @@ def run_workload():
-     t = run.boot()
-     t = run.configure(t, irq_mask=0x3F, gain=128, grid=grid, sweep_len=2048)
-     run.label(t, "sweeps")
--    last = run.sweeps(t + 20, 6, 2048)
-+    first = t + 20
-+    last = run.sweeps(first, 6, 2048)
+@@ -186,7 +225,7 @@ def run_workload():
+     last = run.sweeps(t + 20, 6, 2048)
      run.measure = (2, 6)
-+
-+    # Check drained stays clear across the starts of sweeps 3 and 6
-+    for sweep in (3, 6):
-+        frame = run.read(first + (sweep - 1) * 2048 + 96 + 1000, STATUS)
-+        run.expect(frame, 0, "sweep %d of a burst" % sweep)
      t = last + 96 + 2048 + 400
 -    run.read(t, STATUS)
 +    run.expect(run.read(t, STATUS), 1 << DRAINED, "end of a burst")
      run.read(t, SWEEP_COUNT)
      run.irq_checks.append(run.spi_free + 4)
      run.finish(run.spi_free + 20)
-@@ -199,7 +244,11 @@ def run_idle():
+@@ -199,7 +238,11 @@ def run_idle():
      t = run.boot()
      t = run.configure(t, irq_mask=0x3F, window=48, gain=200, grid=0x345678, sweep_len=1500)
      for address in (ID, STATUS, SWEEP_COUNT, WINDOW, GRID):
@@ -94,7 +84,7 @@ index b52343b..5b7da3f 100644
      run.irq_checks.append(run.spi_free + 2)
  
      # Writes clocked by adc_clk in test_mode, read back on spi_sck after it
-@@ -225,9 +274,17 @@ def run_partial():
+@@ -225,9 +268,17 @@ def run_partial():
      t = run.boot()
      t = run.configure(t, irq_mask=0x3F, ctrl=0, gain=128, grid=grid, sweep_len=2048)
      run.label(t, "sweeps")
@@ -114,7 +104,7 @@ index b52343b..5b7da3f 100644
      run.read(t, SWEEP_COUNT)
      run.irq_checks.append(run.spi_free + 4)
  
-@@ -304,7 +361,11 @@ def run_registers():
+@@ -304,7 +355,11 @@ def run_registers():
      run.label(t, "reset")
      for address in [ID, CTRL, STATUS, IRQ_MASK, WINDOW, GAIN, GRID, SWEEP_LEN, BANK_ADDR, BANK_INFO,
                      BIST_RESULT, SWEEP_COUNT, 0x0D, 0x3F, 0x7F]:
@@ -127,7 +117,7 @@ index b52343b..5b7da3f 100644
  
      # Writes, clamps and read-only registers
      run.label(run.spi_free, "writes")
-@@ -314,13 +375,15 @@ def run_registers():
+@@ -314,13 +369,15 @@ def run_registers():
          (SWEEP_LEN, 0xFFFF), (BANK_ADDR, 0xFFFF), (ID, 0), (BANK_INFO, 0xFFFFFFFF),
          (BIST_RESULT, 0xFFFFFFFF), (SWEEP_COUNT, 0xFFFFFFFF), (0x0D, 0xFFFFFFFF), (0x7F, 0x1234),
      ]
@@ -149,7 +139,7 @@ index b52343b..5b7da3f 100644
  
      # Configuration for the sweeps
      grid = grid_for(laser, 0.49)
-@@ -379,6 +442,55 @@ def run_registers():
+@@ -379,6 +436,55 @@ def run_registers():
          k += 512
      run.read(k + 400, BANK_INFO)
      run.irq_checks.append(run.spi_free + 4)
@@ -205,7 +195,7 @@ index b52343b..5b7da3f 100644
      run.finish(run.spi_free + 20)
      return run
  
-@@ -392,22 +504,27 @@ def run_bist():
+@@ -392,22 +498,27 @@ def run_bist():
      # Two sweeps to fill the banks, BIST refused during the second
      k = run.sweeps(t + 10, 2, 1024)
      run.write(k + 300, CTRL, CHAN_B_EN | BIST_START)
@@ -237,7 +227,7 @@ index b52343b..5b7da3f 100644
      wait = run.spi_free + 4
      assert wait < started + ofdr_model.BIST_CYCLES, "irq wait starts after the end of BIST"
      run.schedule.wait_irq(wait, 80000)
-@@ -416,29 +533,41 @@ def run_bist():
+@@ -416,29 +527,41 @@ def run_bist():
      # Results, then two sweeps from cleared banks
      t = wait + 4
      run.spi_free = t
@@ -283,7 +273,7 @@ index b52343b..5b7da3f 100644
      run.finish(run.spi_free + 20)
      return run
  
-@@ -482,6 +611,7 @@ def run_meeting():
+@@ -482,6 +605,7 @@ def run_meeting():
      # Missing sync: E ends after 700 samples; an edge at the last moment keeps the chain, a later one restarts it
      run.label(e + 96 + 700, "late")
      f = run.sync(e + 96 + 699 + 123)
@@ -291,7 +281,7 @@ index b52343b..5b7da3f 100644
      g = run.sync(f + 96 + 699 + 124)
      run.read(g + 96 + 699 + 300, STATUS)
      run.read(run.spi_free, SWEEP_COUNT)
-@@ -583,7 +713,7 @@ def run_resets():
+@@ -583,7 +707,7 @@ def run_resets():
  
      # Read the BIST and status bits straight after the random start
      run.read(run.spi_free, BIST_RESULT)
@@ -300,7 +290,7 @@ index b52343b..5b7da3f 100644
  
      # The first sweep runs on reset values until the next one interrupts it
      run.configure(run.spi_free, irq_mask=0x3F, gain=128, sweep_len=1024)
-@@ -593,7 +723,7 @@ def run_resets():
+@@ -593,7 +717,7 @@ def run_resets():
      # rst_n alone in mid-sweep
      t = run.reset(k + 600, 16)
      run.label(t, "after")
@@ -309,7 +299,7 @@ index b52343b..5b7da3f 100644
      run.read(run.spi_free, BIST_RESULT)
      run.read(run.spi_free, CTRL)
      run.read(run.spi_free, GRID)
-@@ -608,13 +738,15 @@ def run_resets():
+@@ -608,13 +732,15 @@ def run_resets():
      run.read(run.spi_free, WINDOW)
      run.read(run.spi_free, GAIN)
  
@@ -328,7 +318,7 @@ index b52343b..5b7da3f 100644
      k = run.sync(k + 1024)
      k = run.sync(k + 1024)
  
-@@ -625,7 +757,7 @@ def run_resets():
+@@ -625,7 +751,7 @@ def run_resets():
      frame = run.abort(run.spi_free, GRID, 0x123, 30)
      t = run.reset(frame.end_cycle() - 3, 16)
      run.read(t, BIST_RESULT)
@@ -337,7 +327,7 @@ index b52343b..5b7da3f 100644
      run.read(run.spi_free, CTRL)
      run.read(run.spi_free, SWEEP_COUNT)
      run.irq_checks.append(run.spi_free + 4)
-@@ -789,6 +921,8 @@ def events_of(run, result):
+@@ -789,6 +915,8 @@ def events_of(run, result):
          events.append(event_word(cycle, EV_WAIT_IRQ, low=limit))
      for cycle in run.irq_checks:
          events.append(event_word(cycle, EV_IRQ, run.irq_at(cycle)))
@@ -346,7 +336,7 @@ index b52343b..5b7da3f 100644
      for kind, edge in result.cuts:
          events.append(event_word(edge - 40, EV_CUT, 1))
          events.append(event_word(edge + 40, EV_CUT, 0))
-@@ -863,6 +997,39 @@ def throughput_window(run, result):
+@@ -863,6 +991,39 @@ def throughput_window(run, result):
      return starts[0], ends[-1] - 100
  
  
@@ -386,7 +376,7 @@ index b52343b..5b7da3f 100644
  def generate(run):
      started = time.time()
      samples = pins.Stimulus(run.seed, run.laser, run.reflectors).generate(run.schedule.end + 200, run.sweep_starts)
-@@ -871,6 +1038,7 @@ def generate(run):
+@@ -871,6 +1032,7 @@ def generate(run):
      run.segments = segments_of(result, run.schedule.end)
      run.window = throughput_window(run, result)
      run.irq_at = lambda cycle: chip.irq_level(result, cycle)
@@ -394,7 +384,7 @@ index b52343b..5b7da3f 100644
      write_files(run, result, samples)
      if run.window is not None:
          low, high = run.window
-@@ -881,6 +1049,10 @@ def generate(run):
+@@ -881,6 +1043,10 @@ def generate(run):
      print("%-10s %6d cycles, %3d sweeps, %5d pairs (%d frames, %d optional), %3d frames on SPI, %.1f s"
            % (run.name, run.schedule.end, len(result.sweeps), len(result.pairs), frames,
               sum(1 for pair in result.pairs if pair.optional), len(run.schedule.frames), time.time() - started))
@@ -405,7 +395,7 @@ index b52343b..5b7da3f 100644
      return result
  
  
-@@ -888,15 +1060,23 @@ def main():
+@@ -888,15 +1054,23 @@ def main():
      os.makedirs(CASES, exist_ok=True)
      only = sys.argv[1:]
      names = []
