@@ -1,5 +1,5 @@
 diff --git a/tb/gen_cases.py b/tb/gen_cases.py
-index b52343b..d66fd6f 100644
+index b52343b..4cd5b3f 100644
 --- a/tb/gen_cases.py
 +++ b/tb/gen_cases.py
 @@ -45,6 +45,11 @@ FRAME_ADC_CLOCK = 1 << 1
@@ -84,27 +84,33 @@ index b52343b..d66fd6f 100644
      run.irq_checks.append(run.spi_free + 2)
  
      # Writes clocked by adc_clk in test_mode, read back on spi_sck after it
-@@ -225,9 +268,17 @@ def run_partial():
-     t = run.boot()
-     t = run.configure(t, irq_mask=0x3F, ctrl=0, gain=128, grid=grid, sweep_len=2048)
+@@ -227,10 +270,24 @@ def run_partial():
      run.label(t, "sweeps")
--    last = run.sweeps(t + 20, 4, 4096)
-+    first = t + 20
-+    last = run.sweeps(first, 4, 4096)
-+
-+    # Check drained is set in every gap, then clear it
-+    for sweep in range(3):
-+        drained = first + sweep * 4096 + 96 + 2048 + 300
-+        run.expect(run.read(drained, STATUS), 1 << DRAINED, "gap after sweep %d" % (sweep + 1))
-+        run.write(run.spi_free, STATUS, 1 << DRAINED)
-+        run.expect(run.read(run.spi_free, STATUS), 0, "gap after sweep %d, cleared" % (sweep + 1))
+     last = run.sweeps(t + 20, 4, 4096)
      t = last + 96 + 2048 + 400
 -    run.read(t, STATUS)
 +    run.expect(run.read(t, STATUS), 1 << DRAINED, "gap after sweep 4")
      run.read(t, SWEEP_COUNT)
      run.irq_checks.append(run.spi_free + 4)
  
-@@ -304,7 +355,11 @@ def run_registers():
++    # Check drained is set in every gap of three more sweeps, then clear it
++    # The power window ends at sweep 4, since the fifth start breaks the
++    # spacing, so these frames stay outside it.
++    run.write(run.spi_free, STATUS, 1 << DRAINED)
++    first = run.spi_free + 200
++    last = run.sweeps(first, 3, 4096)
++    for sweep in range(2):
++        drained = first + sweep * 4096 + 96 + 2048 + 300
++        run.expect(run.read(drained, STATUS), 1 << DRAINED, "gap after sweep %d" % (sweep + 5))
++        run.write(run.spi_free, STATUS, 1 << DRAINED)
++        run.expect(run.read(run.spi_free, STATUS), 0, "gap after sweep %d, cleared" % (sweep + 5))
++    t = last + 96 + 2048 + 400
++    run.expect(run.read(t, STATUS), 1 << DRAINED, "gap after sweep 7")
++
+     # Channel B switched on and off across sweeps of 300 samples, with gaps inside and beyond the drain
+     run.label(run.spi_free, "chan_b")
+     run.write(run.spi_free, SWEEP_LEN, 300)
+@@ -304,7 +361,11 @@ def run_registers():
      run.label(t, "reset")
      for address in [ID, CTRL, STATUS, IRQ_MASK, WINDOW, GAIN, GRID, SWEEP_LEN, BANK_ADDR, BANK_INFO,
                      BIST_RESULT, SWEEP_COUNT, 0x0D, 0x3F, 0x7F]:
@@ -117,17 +123,17 @@ index b52343b..d66fd6f 100644
  
      # Writes, clamps and read-only registers
      run.label(run.spi_free, "writes")
-@@ -314,13 +369,15 @@ def run_registers():
+@@ -314,13 +375,15 @@ def run_registers():
          (SWEEP_LEN, 0xFFFF), (BANK_ADDR, 0xFFFF), (ID, 0), (BANK_INFO, 0xFFFFFFFF),
          (BIST_RESULT, 0xFFFFFFFF), (SWEEP_COUNT, 0xFFFFFFFF), (0x0D, 0xFFFFFFFF), (0x7F, 0x1234),
      ]
 -    for address, value in patterns:
+-        run.write(t, address, value)
+-        run.read(t, address)
+-    for address, value in ((WINDOW, 37), (GAIN, 256), (SWEEP_LEN, 8192), (SWEEP_LEN, 100), (IRQ_MASK, 0x15)):
 +    for address, value in patterns + [(WINDOW, 37), (GAIN, 256), (SWEEP_LEN, 8192), (SWEEP_LEN, 100),
 +                                      (IRQ_MASK, 0x15)]:
          run.write(t, address, value)
--        run.read(t, address)
--    for address, value in ((WINDOW, 37), (GAIN, 256), (SWEEP_LEN, 8192), (SWEEP_LEN, 100), (IRQ_MASK, 0x15)):
--        run.write(t, address, value)
 -        run.read(t, address)
 -    run.read(t, ID)
 +        frame = run.read(t, address)
@@ -139,7 +145,7 @@ index b52343b..d66fd6f 100644
  
      # Configuration for the sweeps
      grid = grid_for(laser, 0.49)
-@@ -379,6 +436,55 @@ def run_registers():
+@@ -379,6 +442,55 @@ def run_registers():
          k += 512
      run.read(k + 400, BANK_INFO)
      run.irq_checks.append(run.spi_free + 4)
@@ -195,7 +201,7 @@ index b52343b..d66fd6f 100644
      run.finish(run.spi_free + 20)
      return run
  
-@@ -392,22 +498,27 @@ def run_bist():
+@@ -392,22 +504,27 @@ def run_bist():
      # Two sweeps to fill the banks, BIST refused during the second
      k = run.sweeps(t + 10, 2, 1024)
      run.write(k + 300, CTRL, CHAN_B_EN | BIST_START)
@@ -227,7 +233,7 @@ index b52343b..d66fd6f 100644
      wait = run.spi_free + 4
      assert wait < started + ofdr_model.BIST_CYCLES, "irq wait starts after the end of BIST"
      run.schedule.wait_irq(wait, 80000)
-@@ -416,29 +527,41 @@ def run_bist():
+@@ -416,29 +533,41 @@ def run_bist():
      # Results, then two sweeps from cleared banks
      t = wait + 4
      run.spi_free = t
@@ -273,7 +279,7 @@ index b52343b..d66fd6f 100644
      run.finish(run.spi_free + 20)
      return run
  
-@@ -482,6 +605,7 @@ def run_meeting():
+@@ -482,6 +611,7 @@ def run_meeting():
      # Missing sync: E ends after 700 samples; an edge at the last moment keeps the chain, a later one restarts it
      run.label(e + 96 + 700, "late")
      f = run.sync(e + 96 + 699 + 123)
@@ -281,7 +287,7 @@ index b52343b..d66fd6f 100644
      g = run.sync(f + 96 + 699 + 124)
      run.read(g + 96 + 699 + 300, STATUS)
      run.read(run.spi_free, SWEEP_COUNT)
-@@ -583,7 +707,7 @@ def run_resets():
+@@ -583,7 +713,7 @@ def run_resets():
  
      # Read the BIST and status bits straight after the random start
      run.read(run.spi_free, BIST_RESULT)
@@ -290,7 +296,7 @@ index b52343b..d66fd6f 100644
  
      # The first sweep runs on reset values until the next one interrupts it
      run.configure(run.spi_free, irq_mask=0x3F, gain=128, sweep_len=1024)
-@@ -593,7 +717,7 @@ def run_resets():
+@@ -593,7 +723,7 @@ def run_resets():
      # rst_n alone in mid-sweep
      t = run.reset(k + 600, 16)
      run.label(t, "after")
@@ -299,7 +305,7 @@ index b52343b..d66fd6f 100644
      run.read(run.spi_free, BIST_RESULT)
      run.read(run.spi_free, CTRL)
      run.read(run.spi_free, GRID)
-@@ -608,13 +732,15 @@ def run_resets():
+@@ -608,13 +738,15 @@ def run_resets():
      run.read(run.spi_free, WINDOW)
      run.read(run.spi_free, GAIN)
  
@@ -318,7 +324,7 @@ index b52343b..d66fd6f 100644
      k = run.sync(k + 1024)
      k = run.sync(k + 1024)
  
-@@ -625,7 +751,7 @@ def run_resets():
+@@ -625,7 +757,7 @@ def run_resets():
      frame = run.abort(run.spi_free, GRID, 0x123, 30)
      t = run.reset(frame.end_cycle() - 3, 16)
      run.read(t, BIST_RESULT)
@@ -327,7 +333,7 @@ index b52343b..d66fd6f 100644
      run.read(run.spi_free, CTRL)
      run.read(run.spi_free, SWEEP_COUNT)
      run.irq_checks.append(run.spi_free + 4)
-@@ -789,6 +915,8 @@ def events_of(run, result):
+@@ -789,6 +921,8 @@ def events_of(run, result):
          events.append(event_word(cycle, EV_WAIT_IRQ, low=limit))
      for cycle in run.irq_checks:
          events.append(event_word(cycle, EV_IRQ, run.irq_at(cycle)))
@@ -336,7 +342,7 @@ index b52343b..d66fd6f 100644
      for kind, edge in result.cuts:
          events.append(event_word(edge - 40, EV_CUT, 1))
          events.append(event_word(edge + 40, EV_CUT, 0))
-@@ -863,6 +991,39 @@ def throughput_window(run, result):
+@@ -863,6 +997,39 @@ def throughput_window(run, result):
      return starts[0], ends[-1] - 100
  
  
@@ -376,7 +382,7 @@ index b52343b..d66fd6f 100644
  def generate(run):
      started = time.time()
      samples = pins.Stimulus(run.seed, run.laser, run.reflectors).generate(run.schedule.end + 200, run.sweep_starts)
-@@ -871,6 +1032,7 @@ def generate(run):
+@@ -871,6 +1038,7 @@ def generate(run):
      run.segments = segments_of(result, run.schedule.end)
      run.window = throughput_window(run, result)
      run.irq_at = lambda cycle: chip.irq_level(result, cycle)
@@ -384,7 +390,7 @@ index b52343b..d66fd6f 100644
      write_files(run, result, samples)
      if run.window is not None:
          low, high = run.window
-@@ -881,6 +1043,10 @@ def generate(run):
+@@ -881,6 +1049,10 @@ def generate(run):
      print("%-10s %6d cycles, %3d sweeps, %5d pairs (%d frames, %d optional), %3d frames on SPI, %.1f s"
            % (run.name, run.schedule.end, len(result.sweeps), len(result.pairs), frames,
               sum(1 for pair in result.pairs if pair.optional), len(run.schedule.frames), time.time() - started))
@@ -395,7 +401,7 @@ index b52343b..d66fd6f 100644
      return result
  
  
-@@ -888,15 +1054,23 @@ def main():
+@@ -888,15 +1060,23 @@ def main():
      os.makedirs(CASES, exist_ok=True)
      only = sys.argv[1:]
      names = []
