@@ -17,3 +17,21 @@ ofdr_chip,setup_slack_ns,0.26228
 ofdr_chip,synth_cells,97845
 ofdr_chip,timed_endpoints,43627
 ofdr_chip,wire_length_um,2.46402e+06
+ofdr_chip_rev2,bench_cycles,13921
+ofdr_chip_rev2,bench_latency_cycles,115
+ofdr_chip_rev2,bench_pairs_per_kcycle,500
+ofdr_chip_rev2,cell_area_um2,943501
+ofdr_chip_rev2,core_area_um2,3.16627e+06
+ofdr_chip_rev2,die_area_um2,6.3616e+06
+ofdr_chip_rev2,excepted_endpoints,1176
+ofdr_chip_rev2,exceptions,13
+ofdr_chip_rev2,hold_slack_ns,0.026606
+ofdr_chip_rev2,latency_spread_cycles,0
+ofdr_chip_rev2,max_delays_ns,10
+ofdr_chip_rev2,multicycles,3
+ofdr_chip_rev2,period_ns,10
+ofdr_chip_rev2,power_mw,120.663
+ofdr_chip_rev2,setup_slack_ns,0.262448
+ofdr_chip_rev2,synth_cells,97413
+ofdr_chip_rev2,timed_endpoints,43654
+ofdr_chip_rev2,wire_length_um,2.46955e+06
