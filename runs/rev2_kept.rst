@@ -125,6 +125,16 @@ where it takes one:
 - Decap amount: 93,284 decaps, all LOCKED. Pad map and floorplan check pass,
   the chains within four flops (672 to 675).
 
-Not run on this database: the release bars and the hand-off views were left
-to the clean run of both levels, and the sign-off of the changed bench was
-left to it as well.
+The bench without frames in the power windows keeps coverage at 99.5% of
+lines and 99.0% of branches and catches 26 of 30 mutants and 14 of 20 in
+control, exactly the bars as before (run ``rev2_mut2``). Its gate
+simulation on both netlists was left to the clean run.
+
+``make rev2-handoff`` wrote the 12 views of revision 2 (291 MB) from this
+database, read them back (``check_views: PASS``) and compared the Liberty
+models with flat timing at every port: the largest difference is 0.0445 ns
+(``out_data[7]`` hold at the slow corner), as in release 1.3 (run
+``rev2_handoff_kept``).
+
+Not run on this database: the release bars, which were left to the clean run
+of both levels.

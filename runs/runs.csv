@@ -136,3 +136,5 @@ rev2_patch_bad,"same netlists, four spoilt patches","tests/rev2_patch_bad.py: re
 rev2_irq_proof,layout revision 2 patched reg_file.sv,"make rev2-irq-proof: bmc, prove and cover PASS",not timed,not timed,not timed,not placed,not routed,not placed,not placed,rev2_kept.rst
 rev2_dev,"layout revision 2 stage on make_r13d's kept eco/6_final.odb, first version (soft reset taken at its flip-flop)","make rev2-change, 4 threads: 19 spares, 47 nets rerouted, router 408 to 0 violations in 4 iterations; final read no miss; setup slow fell to +0.38 on the estimator's hist_b_addr paths","+0.38 (final read, slow)",not measured,"+0.03 (final read, fast)",not placed,0 (router),3166275,943501,rev2_kept.rst
 rev2_kept,"layout revision 2 stage on make_r13d's kept eco/6_final.odb, copies nearest each spare (commit 313cc7f)",make rev2-change then scripts/signoff_all.py --levels ofdr_chip_rev2: SIGNOFF PASS ofdr_chip_rev2 30 passed (46 min); frozen 7 of 7; cells added/removed/resized/moved 0; nets_rerouted 118; own scripts PASS after the bench fix of a291ac9,"+0.262 (signoff, fast); +0.578 at slow",not measured,+0.0266 (signoff),not placed,0 (signoff drc),3166275,943501,rev2_kept.rst
+rev2_mut2,"layout revision 2 patched copy (build/rev2) of commit a291ac9, bench without frames in the power windows","signoff --only lock,design,bench,coverage,mutants -j 3: every check run passes; mutants 26 of 30 and 14 of 20; coverage 99.5 and 99.0%",not timed,not timed,not timed,not placed,not routed,not placed,not placed,rev2_kept.rst
+rev2_handoff_kept,run rev2_kept's database and sealed GDS,"make rev2-handoff: 12 views (291 MB), check_views PASS, compare_models PASS, largest difference 0.0445 ns (out_data[7] hold, slow)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,rev2_kept.rst
