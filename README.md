@@ -37,6 +37,21 @@ TAPEOUT_FLOW=0` builds that of release 1.2.
 | 1.2 | commit b0f753a | `make_adopt2` | SIGNOFF PASS, 28 passed; release bars 29 passed | wire channel east of the bank block, firm root gates, clock fanout cap |
 | 1.3 first candidate | commit 2137500 (decaps before detailed routing, no final read) | `make_r13c` | SIGNOFF FAIL, 27 passed; electrical: three SRAM pins at the slow corner | spare cells, locked decaps, grid current check |
 | 1.3 | commit 327a2d7, in the main line's history through merge 70c2fe8, which changes no file; the main line's flow files equal its own | `make_r13d` | SIGNOFF PASS, 28 passed; release bars 29 passed | spare cells, decaps after the repair rounds, final read with extra iterations, corner-scaled layer values |
+| 1.4 candidate (layout revision 2) | frozen design 327a2d7; change of commit a291ac9 | `rev2_kept` on run `make_r13d`'s kept database; clean run `make_r14` | `ofdr_chip_rev2`: SIGNOFF PASS, 30 passed, on the kept database; clean run: see runs/make_r14.rst | `STATUS.drained`, `IRQ_MASK[6]`, ID 0x0FD20002, made in metal with 19 spare cells |
+
+**Release 1.4, layout revision 2: not yet signed off from a clean run.**
+Release 1.4 adds the sticky bit `STATUS.drained` with its mask bit and the
+ID 0x0FD20002 to the frozen release 1.3, as a metal-only change made with
+release 1.3's spare cells (doc/plan.rst, Layout revision 2). The RTL, model
+and testbench changes are patches under `eco/`, and the change is the flow
+stage `flow/rev2_eco.tcl` on release 1.3's final database. On the database
+kept from run `make_r13d`, the change signed off at its own level (run
+`rev2_kept`, runs/rev2_kept.rst): `SIGNOFF PASS ofdr_chip_rev2: 30 passed`,
+with `[frozen]` keeping the base layers, no cell added, removed, moved or
+resized, 19 of the 1,430 spare cells used and 118 nets rerouted, and every
+own script passing. `make signoff` now rebuilds release 1.3, applies the
+change and signs off both levels side by side; its first clean run (run
+`make_r14`) is recorded in runs/make_r14.rst.
 
 The records of each release follow its design commit on the main line.
 `make signoff` on a later commit builds the layout of release 1.3, the newest
@@ -90,7 +105,18 @@ doc/integration.rst.
 ## Open items
 
 Nothing is open at sign-off of release 1.3; `signoff/pending` is empty.
-These weaknesses stand:
+Release 1.4 is open until a clean `make signoff` passes at both levels with
+its release bars (runs/make_r14.rst). These weaknesses stand:
+
+- Layout revision 2: the nets that the change reads are found by function
+  in random simulation of the frozen netlist and checked against the patched
+  synthesis over 4,096 patterns; sign-off's equivalence check is what proves
+  them. The detailed router's first pass reads the whole die and moved 71
+  nets beyond the 47 whose pins changed (118 rerouted), and the three new
+  flip-flops lengthen one chain to 675 flops against 672 (run `rev2_kept`).
+- Setup at the slow corner on revision 2 is +0.578 ns against release 1.3's
+  +0.594 ns, and the clock pin slew 57.6 against 53.3 ps, from the three
+  flip-flops on one leaf (run `rev2_kept`).
 
 - The repair rounds still run nine rounds, and the final read decides
   whether they are done. In run `make_r13d` it found no miss, so the extra
@@ -199,6 +225,10 @@ where `python3` is the interpreter that `$PYTHON` names (default `python3`).
 | `make compare-models` | each corner's Liberty model timed in a one-instance wrapper against the flat netlist and SPEF, port by port (within 0.05 ns, without the derates) |
 | `signoff run signoff/ofdr_chip.toml -D flow=build/flow --release` | the release bars on the database of `make signoff` |
 | `make irq-proof` | the formal proof that `irq` holds every level for two cycles |
+| `make rev2-copy`, `make rev2-bench`, `make rev2-irq-proof` | layout revision 2: the patched copy of the RTL, model and testbench in `build/rev2`, its bench through `signoff`, and the `irq` proof on its register file |
+| `make rev2-synth`, `make rev2` | the patched copy's synthesis by the frozen script, and the metal-only change on release 1.3's final database through the sealed and filled GDS (`build/flow/finished_rev2`) |
+| `make rev2-kept KEPT=FOLDER` | only the change, from a kept release 1.3 build's eco results folder |
+| `make rev2-signoff`, `make rev2-handoff` | sign-off of `ofdr_chip_rev2` with the own scripts, and the hand-off views of revision 2 |
 | `make clock-tree-report` | insertion delay, skew, leaf length and clock pin slew below each root gate (`CLOCK_ODB` names the database) |
 | `make eco-timing` | worst paths of the repaired database one corner at a time |
 | `make bench`, `make unit`, `make cases` | the testbench through `signoff`, the unit testbenches, the bench vectors |
