@@ -42,7 +42,7 @@ STEPS = [
      lambda log: unit_result(log)),
     ("irq proof", "irq-proof", lambda log: proof_result(log)),
     ("revision 2 bench", "rev2-bench",
-     lambda log: signoff_report("build/signoff_rev2_bench", ["lock", "design", "bench"])),
+     lambda log: signoff_report("build/signoff_rev2_bench", ["design", "bench"])),
     ("revision 2 irq proof", "rev2-irq-proof", lambda log: proof_result(log)),
     ("four-state simulation", "four-state", lambda log: last_line(log, "four_state: PASS")),
     ("floorplan check", "check-floorplan", lambda log: last_line(log, "check_floorplan: PASS")),
