@@ -85,15 +85,28 @@ def verdict(log):
     return lines[-1] if lines else "no verdict line"
 
 
+# One sign-off run at a time
+# Two side by side ran out of memory on a 47 GB machine: the kernel ended the
+# second one's Python process at 8.3 GB after its LVS (run make_r14). The
+# own scripts of one level still run beside the other level's sign-off.
+SIGNOFF_LOCK = threading.Lock()
+
+
 def run_level(level, level_steps, out, only, rows):
     for name, command in level_steps:
         if only and name not in only:
             continue
         log = out / f"{name}.log"
+        if name == "signoff":
+            SIGNOFF_LOCK.acquire()
         print(f"signoff_all: {level} {name} started, log {log}", flush=True)
         start = time.time()
-        with log.open("w") as stream:
-            code = subprocess.call(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT)
+        try:
+            with log.open("w") as stream:
+                code = subprocess.call(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT)
+        finally:
+            if name == "signoff":
+                SIGNOFF_LOCK.release()
         minutes = (time.time() - start) / 60
         if name == "signoff":
             state = verdict(log)
@@ -121,7 +134,9 @@ def main():
     if not tapeout_flow():
         print("signoff_all: decap_amount left out of ofdr_chip, since TAPEOUT_FLOW is off and the layout has no decaps")
 
-    # Both levels run side by side, each level's steps in order
+    # Each level's steps in order, the levels side by side but for their
+    # sign-off runs, which take turns and so also record their figures in
+    # runs/signoff.csv one at a time
     rows = []
     threads = []
     for level in args.levels:
@@ -129,9 +144,7 @@ def main():
         thread = threading.Thread(target=run_level, args=(level, level_steps, folders[level], args.only, rows))
         thread.start()
         threads.append(thread)
-        # Stagger the second level, so that the two sign-off runs end apart and
-        # each records its figures alone in runs/signoff.csv
-        time.sleep(120 if len(args.levels) > 1 else 0)
+        time.sleep(5)
     for thread in threads:
         thread.join()
 
