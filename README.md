@@ -37,7 +37,7 @@ TAPEOUT_FLOW=0` builds that of release 1.2.
 | 1.2 | commit b0f753a | `make_adopt2` | SIGNOFF PASS, 28 passed; release bars 29 passed | wire channel east of the bank block, firm root gates, clock fanout cap |
 | 1.3 first candidate | commit 2137500 (decaps before detailed routing, no final read) | `make_r13c` | SIGNOFF FAIL, 27 passed; electrical: three SRAM pins at the slow corner | spare cells, locked decaps, grid current check |
 | 1.3 | commit 327a2d7, in the main line's history through merge 70c2fe8, which changes no file; the main line's flow files equal its own | `make_r13d` | SIGNOFF PASS, 28 passed; release bars 29 passed | spare cells, decaps after the repair rounds, final read with extra iterations, corner-scaled layer values |
-| 1.4 candidate (layout revision 2) | frozen design 327a2d7; change of commit a291ac9 | `rev2_kept` on run `make_r13d`'s kept database; clean run `make_r14` | `ofdr_chip_rev2`: SIGNOFF PASS, 30 passed, on the kept database; clean run: see runs/make_r14.rst | `STATUS.drained`, `IRQ_MASK[6]`, ID 0x0FD20002, made in metal with 19 spare cells |
+| 1.4 candidate (layout revision 2) | frozen design 327a2d7; change of commit a291ac9 | `rev2_kept` on run `make_r13d`'s kept database; clean run `make_r14` | `ofdr_chip_rev2`: SIGNOFF PASS, 30 passed, on the kept database; clean run `make_r14`: `ofdr_chip` PASS, `ofdr_chip_rev2` killed out of memory after 14 checks passed | `STATUS.drained`, `IRQ_MASK[6]`, ID 0x0FD20002, made in metal with 19 spare cells |
 
 **Release 1.4, layout revision 2: not yet signed off from a clean run.**
 Release 1.4 adds the sticky bit `STATUS.drained` with its mask bit and the
@@ -49,9 +49,13 @@ kept from run `make_r13d`, the change signed off at its own level (run
 `rev2_kept`, runs/rev2_kept.rst): `SIGNOFF PASS ofdr_chip_rev2: 30 passed`,
 with `[frozen]` keeping the base layers, no cell added, removed, moved or
 resized, 19 of the 1,430 spare cells used and 118 nets rerouted, and every
-own script passing. `make signoff` now rebuilds release 1.3, applies the
-change and signs off both levels side by side; its first clean run (run
-`make_r14`) is recorded in runs/make_r14.rst.
+own script passing. `make signoff` rebuilds release 1.3, applies the
+change and signs off both levels. Its first clean run (run `make_r14`,
+runs/make_r14.rst) rebuilt release 1.3 byte for byte and passed its
+sign-off, and applied the change, but the two sign-off runs side by side ran
+out of memory and the kernel ended that of `ofdr_chip_rev2` after 14 of its
+checks had passed. The runs now take turns, and release 1.4 is signed off
+only once a clean run passes at both levels.
 
 The records of each release follow its design commit on the main line.
 `make signoff` on a later commit builds the layout of release 1.3, the newest
@@ -106,7 +110,10 @@ doc/integration.rst.
 
 Nothing is open at sign-off of release 1.3; `signoff/pending` is empty.
 Release 1.4 is open until a clean `make signoff` passes at both levels with
-its release bars (runs/make_r14.rst). These weaknesses stand:
+their release bars. Run `make_r14` lost the sign-off of `ofdr_chip_rev2` to
+the machine's memory (runs/make_r14.rst), and with the two sign-off runs
+taking turns a clean run takes about 5 h before the release bars, so it must
+start at the beginning of a session. These weaknesses stand:
 
 - Layout revision 2: the nets that the change reads are found by function
   in random simulation of the frozen netlist and checked against the patched
