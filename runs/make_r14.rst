@@ -78,8 +78,8 @@ killed run never wrote::
    grid_current: FAIL, no solver log .../signoff_all/rev2/signoff/ir/VDD.log
 
 Of release 1.3's own scripts, scan shift, BIST and the four-state simulation
-passed before the run was stopped to land the work, at six hours into the
-session. The release bars of both levels had started and were stopped too.
+passed before the run was stopped. The release bars of both levels had
+started and were stopped too.
 
 Fix
 ---
