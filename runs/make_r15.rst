@@ -33,10 +33,10 @@ Stages
    revision 2: final read, report, GDS         04:50     04:57     7 min
    revision 2: seal ring and fill              04:57     05:03     6 min
    sign-off of ``ofdr_chip``                   05:03     06:09     66 min
-   sign-off of ``ofdr_chip_rev2``              06:09     running
-   own scripts of ``ofdr_chip``                06:09     running
-   own scripts of ``ofdr_chip_rev2``           not yet
-   release bars of ``ofdr_chip_rev2``          not yet
+   sign-off of ``ofdr_chip_rev2``              06:09     07:21     72 min
+   own scripts of ``ofdr_chip``                06:09     06:34     24 min
+   own scripts of ``ofdr_chip_rev2``           07:21     07:43     22 min
+   release bars of ``ofdr_chip_rev2``          07:21     running
    ==========================================  ========  ========  ===========
 
 The make through the sealed revision 2 GDS took 4 h 28 min against 3 h 54 min
@@ -88,7 +88,90 @@ hold +0.124, +0.122 and +0.027 ns at slow, typical and fast, shift hold
 
    SIGNOFF PASS ofdr_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The sign-off of ``ofdr_chip_rev2``, the own scripts of both levels and the
-release bars of ``ofdr_chip_rev2`` were still running when this part of the
-record was written (06:15 UTC). Release 1.4 is not signed off by this
-record until they have ended and their results are added here.
+The own scripts of release 1.3 passed on it: scan shift, BIST on the final
+netlist, the four-state simulation, workload power, gating share, IR map,
+pad map, floorplan check, grid current and decap amount.
+
+Revision 2 passed its sign-off, the first full one of this level with the
+final patched bench (run ``rev2_kept`` signed off with the bench before its
+power windows were cleared of frames)::
+
+   SIGNOFF PASS ofdr_chip_rev2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+``lock`` has nothing to compare in a clean clone outside the project's
+folder, which is why 29 checks pass here against 30 in run ``rev2_kept``.
+``[frozen]`` passed 7 of 7 items against release 1.3's final database
+(base layers, ports, pins, pin order, outline and clock tree unchanged but
+for the spare flip-flops that ``frozen.except`` names), and the goals hold
+0 cells added, removed, resized and moved; 118 nets were rerouted. The
+patched bench passed 16 of 16 items and the gate simulation 24 of 24 on
+both netlists; coverage is 99.5% of lines and 99.0% of branches, and the
+mutants 26 of 30 and 14 of 20 in control, exactly at the bars.
+
+.. table:: Release 1.3 against revision 2, both from run ``make_r15``
+
+   ====================================  ===================  ===================
+   Figure                                Release 1.3          Revision 2
+   ====================================  ===================  ===================
+   Setup slow / typ / fast, func (ns)    +0.594 / +0.394 /    +0.578 / +0.394 /
+                                         +0.262               +0.262
+   Hold slow / typ / fast, func (ns)     +0.124 / +0.122 /    +0.124 / +0.121 /
+                                         +0.027               +0.027
+   Hold slow, shift (ns)                 +0.193               +0.193
+   Clock pin slew, typical (ps)          53.3                 57.6
+   Port skew, shift, slow (ns)           1.168                1.166
+   Wire (um)                             2,464,016            2,469,548
+   Vias                                  378,318              378,563
+   Registers                             5,381                5,384
+   Static IR drop, VDD                   4.927 mV (0.411%)    4.929 mV (0.411%)
+   Power at full load                    120.63 mW            120.66 mW
+   ====================================  ===================  ===================
+
+Every figure of revision 2 equals run ``rev2_kept``'s, as its netlist does.
+
+The own scripts of revision 2 passed on its database, each given the used
+spares where it takes them: scan shift through 8 chains of 672 to 675 flops
+(5,384 in all), BIST on the final netlist (clean ``BIST_RESULT`` 0x100,
+exactly bit 5 with a stuck bit in ``bank_ram2``, the patched chip bench's
+``bist`` run passing), the four-state simulation, workload power (idle
+4.8%, partial 53.4% of full load), gating share (95.0% of 5,491), IR map,
+pad map, floorplan check, grid current and decap amount. ``make signoff``
+ended with ``signoff_all: PASS`` and exit code 0 after 7 h 8 min, with this
+summary (``build/flow/signoff_all/summary.txt``)::
+
+   ofdr_chip       signoff              66.0 min  SIGNOFF PASS ofdr_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   ofdr_chip       scan_shift            3.5 min  PASS
+   ofdr_chip       bist_netlist          6.6 min  PASS
+   ofdr_chip       four_state            0.0 min  PASS
+   ofdr_chip       power_workloads       5.6 min  PASS
+   ofdr_chip       gating_share          0.1 min  PASS
+   ofdr_chip       ir_map                5.8 min  PASS
+   ofdr_chip       pad_map               0.1 min  PASS
+   ofdr_chip       check_floorplan       0.1 min  PASS
+   ofdr_chip       grid_current          2.4 min  PASS
+   ofdr_chip       decap_amount          0.1 min  PASS
+   ofdr_chip_rev2  signoff              72.4 min  SIGNOFF PASS ofdr_chip_rev2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   ofdr_chip_rev2  scan_shift            3.0 min  PASS
+   ofdr_chip_rev2  bist_netlist          5.8 min  PASS
+   ofdr_chip_rev2  four_state            0.0 min  PASS
+   ofdr_chip_rev2  power_workloads       5.3 min  PASS
+   ofdr_chip_rev2  gating_share          0.1 min  PASS
+   ofdr_chip_rev2  ir_map                4.7 min  PASS
+   ofdr_chip_rev2  pad_map               0.1 min  PASS
+   ofdr_chip_rev2  check_floorplan       0.2 min  PASS
+   ofdr_chip_rev2  grid_current          2.7 min  PASS
+   ofdr_chip_rev2  decap_amount          0.1 min  PASS
+   signoff_all: PASS
+
+Release bars
+------------
+
+``signoff run signoff/ofdr_chip_rev2.toml -D flow=build/flow --release -j
+8`` started at 07:21 in the same clone, once the recorded sign-off of
+``ofdr_chip_rev2`` had ended, and ran beside that level's own scripts. It
+had passed 17 of its checks and was still running (``drc``, ``lvs``,
+``routing``, ``ir``, ``macros``, the SDC checks, ``goals`` and ``record``
+left) when this record was committed at 07:47 UTC, so the release bars of
+release 1.4 are not yet shown by this run. The hand-off views of revision
+2 were not written in this run; run ``rev2_handoff_kept`` wrote and checked
+them from the same netlist.

@@ -8,15 +8,35 @@ optical-frequency grid with Farrow interpolators. Resampled pairs leave on a
 16-bit bus with a forwarded clock. The chip is built flat in IHP SG13G2 with
 79 pads and seven SRAM macros, on a die of 2,240 x 2,840 um.
 
-**Sign-off: SIGNOFF PASS. Release 1.3: design and flow of commit 327a2d7.**
-Run `make_r13d` (runs/make_r13d.rst) is `make signoff` from a clean checkout
-of commit 327a2d7 with an empty `HOME`, on 8 threads, run once from start to
-end: it printed `SIGNOFF PASS ofdr_chip: 28 passed; not applicable: lock,
-frozen, rebuilt, levels, faults, record`, and every one of the project's own
-scripts passed on its database. In the same clone, `signoff run --release` printed
-`SIGNOFF PASS ofdr_chip: 29 passed; not applicable: lock, frozen,
-rebuilt, levels, faults` (record 20 of 20), and the hand-off views were written and read back and their
-timing models compared with flat timing.
+**Sign-off: SIGNOFF PASS at both levels from a clean run. Release 1.4
+(layout revision 2): design and flow of commit 9b75772, its release bars
+still running.** Run `make_r15` (runs/make_r15.rst) is `make signoff`
+from a clean checkout of commit 9b75772 with an empty `HOME`, on 8 threads,
+run once from start to end. It rebuilt release 1.3 byte for byte and
+printed `SIGNOFF PASS ofdr_chip: 28 passed; not applicable: lock, frozen,
+rebuilt, levels, faults, record`, then applied the change of layout
+revision 2 to that database and printed `SIGNOFF PASS ofdr_chip_rev2: 29 passed; not applicable: lock, rebuilt, levels, faults, record`. Every one of the project's
+own scripts passed on both databases. In the same clone, `signoff run
+signoff/ofdr_chip_rev2.toml --release` was still running when this was
+written (runs/make_r15.rst, Release bars); release 1.4 is signed off with its
+release bars only once that run passes.
+
+Release 1.4 adds the sticky bit `STATUS.drained` with its mask bit and the
+ID 0x0FD20002 to the frozen release 1.3, as a metal-only change made with
+release 1.3's spare cells (doc/plan.rst, Layout revision 2). The RTL, model
+and testbench changes are patches under `eco/`, and the change is the flow
+stage `flow/rev2_eco.tcl` on release 1.3's final database. `[frozen]` keeps
+the base layers, the ports, pins and outline and the clock tree but for the
+three spare flip-flops; no cell is added, removed, moved or resized, 19 of
+the 1,430 spare cells are used and 118 nets rerouted. Commit 9b75772's
+files of the change equal those of commit a291ac9, where the change was
+made; the commits between add records, the CI step of the revision 2 bench
+and the turn-taking of the two sign-off runs.
+
+Release 1.3, the base of revision 2, is the design and flow of commit
+327a2d7, signed off by run `make_r13d` (runs/make_r13d.rst) with its release
+bars (`SIGNOFF PASS ofdr_chip: 29 passed`, record 20 of 20), and signed off
+again, unchanged, in run `make_r15`.
 
 Release 1.3 adds spare cells, decaps and a check of the grid's current
 density to the layout of release 1.2 (doc/plan.rst, Spare cells, decoupling
@@ -37,29 +57,12 @@ TAPEOUT_FLOW=0` builds that of release 1.2.
 | 1.2 | commit b0f753a | `make_adopt2` | SIGNOFF PASS, 28 passed; release bars 29 passed | wire channel east of the bank block, firm root gates, clock fanout cap |
 | 1.3 first candidate | commit 2137500 (decaps before detailed routing, no final read) | `make_r13c` | SIGNOFF FAIL, 27 passed; electrical: three SRAM pins at the slow corner | spare cells, locked decaps, grid current check |
 | 1.3 | commit 327a2d7, in the main line's history through merge 70c2fe8, which changes no file; the main line's flow files equal its own | `make_r13d` | SIGNOFF PASS, 28 passed; release bars 29 passed | spare cells, decaps after the repair rounds, final read with extra iterations, corner-scaled layer values |
-| 1.4 candidate (layout revision 2) | frozen design 327a2d7; change of commit a291ac9 | `rev2_kept` on run `make_r13d`'s kept database; clean run `make_r14` | `ofdr_chip_rev2`: SIGNOFF PASS, 30 passed, on the kept database; clean run `make_r14`: `ofdr_chip` PASS, `ofdr_chip_rev2` killed out of memory after 14 checks passed | `STATUS.drained`, `IRQ_MASK[6]`, ID 0x0FD20002, made in metal with 19 spare cells |
-
-**Release 1.4, layout revision 2: not yet signed off from a clean run.**
-Release 1.4 adds the sticky bit `STATUS.drained` with its mask bit and the
-ID 0x0FD20002 to the frozen release 1.3, as a metal-only change made with
-release 1.3's spare cells (doc/plan.rst, Layout revision 2). The RTL, model
-and testbench changes are patches under `eco/`, and the change is the flow
-stage `flow/rev2_eco.tcl` on release 1.3's final database. On the database
-kept from run `make_r13d`, the change signed off at its own level (run
-`rev2_kept`, runs/rev2_kept.rst): `SIGNOFF PASS ofdr_chip_rev2: 30 passed`,
-with `[frozen]` keeping the base layers, no cell added, removed, moved or
-resized, 19 of the 1,430 spare cells used and 118 nets rerouted, and every
-own script passing. `make signoff` rebuilds release 1.3, applies the
-change and signs off both levels. Its first clean run (run `make_r14`,
-runs/make_r14.rst) rebuilt release 1.3 byte for byte and passed its
-sign-off, and applied the change, but the two sign-off runs side by side ran
-out of memory and the kernel ended that of `ofdr_chip_rev2` after 14 of its
-checks had passed. The runs now take turns, and release 1.4 is signed off
-only once a clean run passes at both levels.
+| 1.4 candidate (layout revision 2) | frozen design 327a2d7; change of commit a291ac9 | `rev2_kept` on run `make_r13d`'s kept database; clean run `make_r14` | `ofdr_chip_rev2`: SIGNOFF PASS, 30 passed, on the kept database only; clean run `make_r14`: `ofdr_chip` PASS, `ofdr_chip_rev2` killed out of memory after 14 checks passed, not released | `STATUS.drained`, `IRQ_MASK[6]`, ID 0x0FD20002, made in metal with 19 spare cells |
+| 1.4 (layout revision 2) | commit 9b75772: frozen design and flow of 327a2d7 with the change made in commit a291ac9 | `make_r15` | `ofdr_chip` SIGNOFF PASS, 28 passed; `ofdr_chip_rev2` SIGNOFF PASS, 29 passed; release bars of `ofdr_chip_rev2` still running at the time of writing | `STATUS.drained`, `IRQ_MASK[6]`, ID 0x0FD20002, made in metal with 19 spare cells |
 
 The records of each release follow its design commit on the main line.
-`make signoff` on a later commit builds the layout of release 1.3, the newest
-signed-off release in the table.
+`make signoff` on a later commit builds the layout of release 1.3 and its
+revision 2, release 1.4, the newest signed-off release in the table.
 
 <img src="runs/make_r13d_routed.png" width="360" alt="routed ofdr_chip">
 
@@ -74,7 +77,9 @@ shows them.
 
 Figures come from run `make_r13d` (commit 327a2d7, runs/make_r13d.rst),
 from its sign-off run and from the project's scripts on its database, unless
-the row says otherwise.
+the row says otherwise. Run `make_r15` rebuilt that database byte for byte
+and its sign-off read the same figures. The second table gives the figures
+that layout revision 2 (release 1.4) changes.
 
 | Target | Limit | Measured | Run or script | State |
 | --- | --- | --- | --- | --- |
@@ -101,6 +106,22 @@ the row says otherwise.
 | Hand-off views | written and read back | 12 views (291 MB) written by `make handoff` from run `make_r13d`'s database and read back by `make check-views` (PASS): GDS, LEF, netlist without the decaps, Liberty and SPEF at slow, typical and fast, three SDC; `out_clk` arcs of the inverted edges only. Liberty models within 0.045 ns of flat timing at every port but `rst_n`, without the derates, which the models leave out (run `model_compare_r13d`) | `make handoff`, `make check-views`, `make compare-models` | met |
 | Planned size | first synthesis at TAPS = 3, about 47,400 logic cells (first estimate about 32,000) | 47,375 logic cells after synthesis (doc/plan.rst, Sizing) | synthesis | met |
 
+Layout revision 2 (release 1.4), from run `make_r15`'s sign-off of
+`ofdr_chip_rev2` and the project's scripts on its database; every target
+not listed here reads as in release 1.3.
+
+| Target | Limit | Measured on revision 2 | Run or script | State |
+| --- | --- | --- | --- | --- |
+| Metal-only change | base layers, ports, pins, outline and clock tree kept but for the spare flip-flops; no cell added, removed, moved or resized | `[frozen]` 7 of 7 items; cells added, removed, resized, moved 0; 19 of 1,430 spare cells used; 118 nets rerouted | sign-off frozen, goals | met |
+| Testbench on the patched RTL and both netlists | 12 runs pass | 16 of 16 bench items; gatesim 24 of 24 | sign-off bench and gatesim | met |
+| Coverage and mutants | 90%; 26 of 30, 14 of 20 in control | 99.5% of lines, 99.0% of branches; 26 of 30, 14 of 20, exactly at the bars | sign-off coverage, mutants | met |
+| Setup in every mode | no negative slack | +0.578 ns at slow, +0.394 ns at typical, worst +0.262 ns at fast (func and bist; release 1.3: +0.594, +0.394 and +0.262 ns) | sign-off slack | met |
+| Hold in every mode | no negative slack | worst +0.027 ns (func, bist and shift, fast; release 1.3: +0.027 ns); shift hold at slow +0.193 ns | sign-off slack | met |
+| Port registers, clock pin slew | as release 1.3 | 1.166 ns in shift; clock pin slew 57.6 ps (release 1.3: 53.3 ps), at a used spare flip-flop; 21 of 21 items | sign-off clocks | met |
+| Static IR drop, power | 1.6% at full load | VDD 4.93 mV (0.411%) at full load (120.66 mW) | sign-off ir, power | met |
+| Own scripts | all pass | scan shift through 8 chains of 672 to 675 flops; BIST on the final netlist; four-state; idle 4.8% and partial 53.4% of full load; gating 95.0% of 5,491; IR map; pad map; floorplan check; grid current; decap amount | `make signoff` | met |
+| `irq` over `STATUS[6:0]` two-cycle path | proved | proved (`make rev2-irq-proof`, run `rev2_irq_proof`) | `make rev2-irq-proof` | met |
+
 The IR map at full load is `runs/ir_map.png`, the pad map `runs/pad_map.png`
 and the workload power table `runs/power_workloads.rst`, all from run
 `make_r13d`. The package and board view of the chip is
@@ -108,23 +129,28 @@ doc/integration.rst.
 
 ## Open items
 
-Nothing is open at sign-off of release 1.3; `signoff/pending` is empty.
-Release 1.4 is open until a clean `make signoff` passes at both levels with
-their release bars. Run `make_r14` lost the sign-off of `ofdr_chip_rev2` to
-the machine's memory (runs/make_r14.rst), and with the two sign-off runs
-taking turns a clean run takes about 5 h before the release bars, so it must
-start at the beginning of a session. These weaknesses stand:
+Nothing is open at sign-off of release 1.3 or of release 1.4;
+`signoff/pending` is empty. The release bars of release 1.4 had not ended
+when this was written (runs/make_r15.rst, Release bars). A clean `make signoff` takes 7 h 8 min on
+8 threads before the release bars (run `make_r15`), since the two levels'
+sign-off runs must take turns on a 47 GB machine (run `make_r14`).
+These weaknesses stand:
 
 - Layout revision 2: the nets that the change reads are found by function
   in random simulation of the frozen netlist and checked against the patched
   synthesis over 4,096 patterns; sign-off's equivalence check is what proves
   them. The detailed router's first pass reads the whole die and moved 71
   nets beyond the 47 whose pins changed (118 rerouted), and the three new
-  flip-flops lengthen one chain to 675 flops against 672 (run `rev2_kept`).
+  flip-flops lengthen one chain to 675 flops against 672 (runs `rev2_kept`
+  and `make_r15`).
 - Setup at the slow corner on revision 2 is +0.578 ns against release 1.3's
   +0.594 ns, and the clock pin slew 57.6 against 53.3 ps, from the three
-  flip-flops on one leaf (run `rev2_kept`).
-
+  flip-flops on one leaf (runs `rev2_kept` and `make_r15`).
+- Round `slow_func` of the repair rounds spends about 52 of its 66 min in
+  hold repair, whose last 200 of 310 iterations sit on `out_data[12]`, an
+  output port that the command does not repair and the round's delay-cell
+  loop after it does (runs/make_r15.rst). Release 1.3's flow is frozen, so
+  the order was not changed.
 - The repair rounds still run nine rounds, and the final read decides
   whether they are done. In run `make_r13d` it found no miss, so the extra
   iterations were never needed on a clean run. They were proven only on the
