@@ -169,9 +169,9 @@ Release bars
 ``signoff run signoff/ofdr_chip_rev2.toml -D flow=build/flow --release -j
 8`` started at 07:21 in the same clone, once the recorded sign-off of
 ``ofdr_chip_rev2`` had ended, and ran beside that level's own scripts. It
-had passed 17 of its checks and was still running (``drc``, ``lvs``,
-``routing``, ``ir``, ``macros``, the SDC checks, ``goals`` and ``record``
-left) when this record was committed at 07:47 UTC, so the release bars of
+had passed 19 of its checks and was still running (``drc``, ``lvs``,
+``routing``, ``ir``, ``macros``, ``clocks`` and the SDC checks, ``goals``
+and ``record`` left) when this record was committed at 07:45 UTC, so the release bars of
 release 1.4 are not yet shown by this run. The hand-off views of revision
 2 were not written in this run; run ``rev2_handoff_kept`` wrote and checked
 them from the same netlist.
