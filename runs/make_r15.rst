@@ -36,7 +36,7 @@ Stages
    sign-off of ``ofdr_chip_rev2``              06:09     07:21     72 min
    own scripts of ``ofdr_chip``                06:09     06:34     24 min
    own scripts of ``ofdr_chip_rev2``           07:21     07:43     22 min
-   release bars of ``ofdr_chip_rev2``          07:21     running
+   release bars of ``ofdr_chip_rev2``          07:21     08:10     49 min
    ==========================================  ========  ========  ===========
 
 The make through the sealed revision 2 GDS took 4 h 28 min against 3 h 54 min
@@ -169,9 +169,10 @@ Release bars
 ``signoff run signoff/ofdr_chip_rev2.toml -D flow=build/flow --release -j
 8`` started at 07:21 in the same clone, once the recorded sign-off of
 ``ofdr_chip_rev2`` had ended, and ran beside that level's own scripts. It
-had passed 19 of its checks and was still running (``drc``, ``lvs``,
-``routing``, ``ir``, ``macros``, ``clocks`` and the SDC checks, ``goals``
-and ``record`` left) when this record was committed at 07:45 UTC, so the release bars of
-release 1.4 are not yet shown by this run. The hand-off views of revision
+passed::
+
+   SIGNOFF PASS ofdr_chip_rev2: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The hand-off views of revision
 2 were not written in this run; run ``rev2_handoff_kept`` wrote and checked
 them from the same netlist.

@@ -140,4 +140,4 @@ rev2_mut2,"layout revision 2 patched copy (build/rev2) of commit a291ac9, bench 
 rev2_handoff_kept,run rev2_kept's database and sealed GDS,"make rev2-handoff: 12 views (291 MB), check_views PASS, compare_models PASS, largest difference 0.0445 ns (out_data[7] hold, slow)",not timed,not timed,not timed,not placed,not routed,not placed,not placed,rev2_kept.rst
 make_r14,"clean clone of c2aac6d, moved to a291ac9 before the change (only revision 2 files differ); make signoff SIGNOFF_CORES=8","release 1.3 rebuilt byte for byte and SIGNOFF PASS ofdr_chip 28 passed; revision 2 change applied (19 spares, no read miss); ofdr_chip_rev2 sign-off killed by the kernel out of memory after 14 checks passed; rev2 own scripts pass but grid_current (no ir folder); release bars stopped",+0.262 (ofdr_chip signoff),not measured,+0.027 (ofdr_chip signoff),not placed,0 (ofdr_chip signoff drc),3166275,943501,make_r14.rst
 ci18,"clean clone of commit 40ea6a0, empty HOME",".ci/run (make ci): 9 of 9 steps passed, revision 2 bench and irq proof included",not timed,not timed,not timed,placed (CI),not routed,3166275,not measured,ci_steps.rst
-make_r15,"clean clone of commit 9b75772, empty HOME; make signoff SIGNOFF_CORES=8","release 1.3 rebuilt byte for byte and SIGNOFF PASS ofdr_chip 28 passed; revision 2 change applied (netlist equal to rev2_kept) and SIGNOFF PASS ofdr_chip_rev2 29 passed; every own script passes at both levels (signoff_all: PASS, 7 h 8 min); ofdr_chip_rev2 --release -j 8 still running at the time of this row",+0.262 (ofdr_chip signoff),not measured,+0.027 (ofdr_chip signoff),not placed,0 (ofdr_chip signoff drc),3166275,943501,make_r15.rst
+make_r15,"clean clone of commit 9b75772, empty HOME; make signoff SIGNOFF_CORES=8","release 1.3 rebuilt byte for byte and SIGNOFF PASS ofdr_chip 28 passed; revision 2 change applied (netlist equal to rev2_kept) and SIGNOFF PASS ofdr_chip_rev2 29 passed; every own script passes at both levels (signoff_all: PASS, 7 h 8 min); ofdr_chip_rev2 --release -j 8: SIGNOFF PASS 30 passed, record 20 of 20",+0.262 (ofdr_chip signoff),not measured,+0.027 (ofdr_chip signoff),not placed,0 (ofdr_chip signoff drc),3166275,943501,make_r15.rst

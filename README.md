@@ -8,18 +8,15 @@ optical-frequency grid with Farrow interpolators. Resampled pairs leave on a
 16-bit bus with a forwarded clock. The chip is built flat in IHP SG13G2 with
 79 pads and seven SRAM macros, on a die of 2,240 x 2,840 um.
 
-**Sign-off: SIGNOFF PASS at both levels from a clean run. Release 1.4
-(layout revision 2): design and flow of commit 9b75772, its release bars
-still running.** Run `make_r15` (runs/make_r15.rst) is `make signoff`
+**Sign-off: SIGNOFF PASS. Release 1.4 (layout revision 2): design and flow
+of commit 9b75772.** Run `make_r15` (runs/make_r15.rst) is `make signoff`
 from a clean checkout of commit 9b75772 with an empty `HOME`, on 8 threads,
 run once from start to end. It rebuilt release 1.3 byte for byte and
 printed `SIGNOFF PASS ofdr_chip: 28 passed; not applicable: lock, frozen,
 rebuilt, levels, faults, record`, then applied the change of layout
 revision 2 to that database and printed `SIGNOFF PASS ofdr_chip_rev2: 29 passed; not applicable: lock, rebuilt, levels, faults, record`. Every one of the project's
 own scripts passed on both databases. In the same clone, `signoff run
-signoff/ofdr_chip_rev2.toml --release` was still running when this was
-written (runs/make_r15.rst, Release bars); release 1.4 is signed off with its
-release bars only once that run passes.
+signoff/ofdr_chip_rev2.toml --release` printed `SIGNOFF PASS ofdr_chip_rev2: 30 passed; not applicable: lock, rebuilt, levels, faults` (record 20 of 20).
 
 Release 1.4 adds the sticky bit `STATUS.drained` with its mask bit and the
 ID 0x0FD20002 to the frozen release 1.3, as a metal-only change made with
@@ -58,7 +55,7 @@ TAPEOUT_FLOW=0` builds that of release 1.2.
 | 1.3 first candidate | commit 2137500 (decaps before detailed routing, no final read) | `make_r13c` | SIGNOFF FAIL, 27 passed; electrical: three SRAM pins at the slow corner | spare cells, locked decaps, grid current check |
 | 1.3 | commit 327a2d7, in the main line's history through merge 70c2fe8, which changes no file; the main line's flow files equal its own | `make_r13d` | SIGNOFF PASS, 28 passed; release bars 29 passed | spare cells, decaps after the repair rounds, final read with extra iterations, corner-scaled layer values |
 | 1.4 candidate (layout revision 2) | frozen design 327a2d7; change of commit a291ac9 | `rev2_kept` on run `make_r13d`'s kept database; clean run `make_r14` | `ofdr_chip_rev2`: SIGNOFF PASS, 30 passed, on the kept database only; clean run `make_r14`: `ofdr_chip` PASS, `ofdr_chip_rev2` killed out of memory after 14 checks passed, not released | `STATUS.drained`, `IRQ_MASK[6]`, ID 0x0FD20002, made in metal with 19 spare cells |
-| 1.4 (layout revision 2) | commit 9b75772: frozen design and flow of 327a2d7 with the change made in commit a291ac9 | `make_r15` | `ofdr_chip` SIGNOFF PASS, 28 passed; `ofdr_chip_rev2` SIGNOFF PASS, 29 passed; release bars of `ofdr_chip_rev2` still running at the time of writing | `STATUS.drained`, `IRQ_MASK[6]`, ID 0x0FD20002, made in metal with 19 spare cells |
+| 1.4 (layout revision 2) | commit 9b75772: frozen design and flow of 327a2d7 with the change made in commit a291ac9 | `make_r15` | `ofdr_chip` SIGNOFF PASS, 28 passed; `ofdr_chip_rev2` SIGNOFF PASS, 29 passed; release bars of `ofdr_chip_rev2` 30 passed | `STATUS.drained`, `IRQ_MASK[6]`, ID 0x0FD20002, made in metal with 19 spare cells |
 
 The records of each release follow its design commit on the main line.
 `make signoff` on a later commit builds the layout of release 1.3 and its
@@ -130,8 +127,7 @@ doc/integration.rst.
 ## Open items
 
 Nothing is open at sign-off of release 1.3 or of release 1.4;
-`signoff/pending` is empty. The release bars of release 1.4 had not ended
-when this was written (runs/make_r15.rst, Release bars). A clean `make signoff` takes 7 h 8 min on
+`signoff/pending` is empty. A clean `make signoff` takes 7 h 8 min on
 8 threads before the release bars (run `make_r15`), since the two levels'
 sign-off runs must take turns on a 47 GB machine (run `make_r14`).
 These weaknesses stand:
