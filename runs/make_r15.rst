@@ -173,6 +173,8 @@ passed::
 
    SIGNOFF PASS ofdr_chip_rev2: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-The hand-off views of revision
-2 were not written in this run; run ``rev2_handoff_kept`` wrote and checked
-them from the same netlist.
+``make rev2-handoff`` then wrote the 12 hand-off views of revision 2 from
+this database in the same clone (08:10 to 08:15 UTC, exit code 0), read them
+back (``check_views: PASS, 12 views read back``) and compared the Liberty
+models with flat timing at every port: the largest difference is 0.0445 ns
+(``out_data[7]`` hold at the slow corner), as in run ``rev2_handoff_kept``.
