@@ -1,3 +1,69 @@
+diff --git a/rtl/ofdr_core.sv b/rtl/ofdr_core.sv
+index 08976de..9f5a156 100644
+--- a/rtl/ofdr_core.sv
++++ b/rtl/ofdr_core.sv
+@@ -640,6 +640,8 @@ module ofdr_core #(
+     .y_ok        (y_ok_a),
+     .y_first     (y_first_a),
+     .y_tag       (y_tag_a),
++    .m_first     (step_m_first),
++    .m_tag       (step_m_tag),
+     .chan_b_0    (chan_b_0),
+     .chan_b_1    (chan_b_1),
+     .obuf_a_men  (obuf_a_men),
+diff --git a/rtl/out_framer.sv b/rtl/out_framer.sv
+index 5f3d860..681b40d 100644
+--- a/rtl/out_framer.sv
++++ b/rtl/out_framer.sv
+@@ -9,6 +9,8 @@ module out_framer (
+   input  logic        y_ok,
+   input  logic        y_first,
+   input  logic        y_tag,
++  input  logic        m_first,
++  input  logic        m_tag,
+   input  logic        chan_b_0,
+   input  logic        chan_b_1,
+   output logic        obuf_a_men,
+@@ -30,6 +32,8 @@ module out_framer (
+   localparam int FRAMES = 9;
+ 
+   logic        chan_b_on;
++  logic        chan_b_sweep_0;
++  logic        chan_b_sweep_1;
+   logic        chan_b_next;
+   logic        sweep_starts;
+   logic        chan_b_pair;
+@@ -58,9 +62,29 @@ module out_framer (
+   logic        frame_push;
+   logic        frame_hit;
+ 
++  // Channel B setting of each tag at the sweep's sample 0
++  // The entry is copied when sample 0 reaches the generator, as the generator
++  // takes its grid. The entry itself can be rewritten for the sweep after next
++  // before a late first instant reaches the framer.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      chan_b_sweep_0 <= 1'b0;
++    end else if (m_first & ~m_tag) begin
++      chan_b_sweep_0 <= chan_b_0;
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      chan_b_sweep_1 <= 1'b0;
++    end else if (m_first & m_tag) begin
++      chan_b_sweep_1 <= chan_b_1;
++    end
++  end
++
+   // Channel B setting of the arriving sweep
+   assign sweep_starts = y_ok & y_first;
+-  assign chan_b_next = y_tag ? chan_b_1 : chan_b_0;
++  assign chan_b_next = y_tag ? chan_b_sweep_1 : chan_b_sweep_0;
+   assign chan_b_pair = sweep_starts ? chan_b_next : chan_b_on;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
 diff --git a/rtl/reg_file.sv b/rtl/reg_file.sv
 index c07ef8d..048042e 100644
 --- a/rtl/reg_file.sv
