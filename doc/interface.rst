@@ -32,8 +32,9 @@ Ports
    ``test_mode``         in     1       scan test mode
    ====================  =====  ======  ==========================================================
 
-The three ADC buses are sampled at every edge with 4.5 ns setup and 1.5 ns hold
-at the pins. ``sweep_sync`` and ``rst_n`` are asynchronous. ``scan_en`` and
+The three ADC buses are sampled at every edge. Their data must arrive at the
+pins between 1.5 ns and 4.5 ns after the rising edge of ``adc_clk`` at its pad.
+``sweep_sync`` and ``rst_n`` are asynchronous. ``scan_en`` and
 ``test_mode`` are 0 in normal operation. With ``test_mode`` at 1,
 ``adc_a_data[7:0]`` carry the eight scan chain inputs and ``out_data[7:0]`` the
 chain outputs.
@@ -59,7 +60,8 @@ when they follow each other closely, and a pulse repeated within the lead of 96
 cycles never starts a second sweep. If no pulse comes, the chip stops after the
 sweep's last sample has been delivered and waits, with its datapath clocks
 gated. The chain stops 128 cycles after the edge that captured the last sample
-of the last sweep, unless a sweep was accepted by then. A sweep accepted while
+of the last sweep, unless a sweep is accepted within 126 cycles of that edge.
+A sweep accepted while
 the chain runs follows without a gap; one accepted later starts the chain
 afresh.
 
@@ -112,8 +114,9 @@ frame, data bit 31 is sampled by the host at rising edge 17 of the frame and
 bit 0 at edge 48. Frames can follow each other with ``spi_cs_n`` high for one
 SPI period.
 
-A write reaches the register file, and a read request is served, between 3 and
-6 ``adc_clk`` cycles after the frame's last command bit. Two frames never
+A write reaches the register file, and a read request is served, 2 to 5
+``adc_clk`` cycles after the ``spi_sck`` rising edge that samples the frame's
+last command bit. Two frames never
 overlap in the register file, so the order of SPI accesses is the order of
 their frames.
 
@@ -184,7 +187,7 @@ and ``SWEEP_COUNT``.
 
 ``active`` is high while any of these holds: a sweep start has been accepted
 and its sample 0 has not yet entered the datapath, the datapath is running or
-draining (until 128 cycles after the last sample of the last sweep was
+draining (until 126 cycles after the last sample of the last sweep was
 captured), a ``sweep_sync`` rising edge is on its way to the accept decision
 (the two cycles after it is first seen), or the output framer still holds a
 pair or is sending one. So ``active`` low means that no sweep is pending or
@@ -214,7 +217,7 @@ least two cycles. A bit that is cleared in the cycle after it was set gives
 bits [11:0] the 12-bit rate residual. Each read of ``BANK_DATA`` advances
 ``BANK_ADDR`` by one, wrapping from 1,023 to 0. ``BANK_INFO`` holds the idle
 bank's number in [1:0], its valid bit in [2], 1 in [3] while the hold is in
-effect, the length of the sweep it holds in [17:4], and the low 14 bits of that
+effect (cleared by ``rst_n`` and a soft reset, kept by BIST), the length of the sweep it holds in [17:4], and the low 14 bits of that
 sweep's count in [31:18].
 
 Corrector banks
@@ -231,7 +234,7 @@ start.
 Only the idle bank is ever offered to SPI. The corrector takes a ``BANK_DATA``
 request one cycle after the register file serves it. A request that the
 corrector takes in the cycle that the banks rotate is served from the bank that
-was idle before the rotation. Reading a whole bank takes about 1.3 ms
+was idle before the rotation. Reading a whole bank takes about 2 ms
 at 25 MHz, much longer than a sweep, so a host sets ``bank_hold``, waits for
 the next sweep start to reach the corrector, reads the bank and ``BANK_INFO``,
 and clears the bit. ``SWEEP_COUNT`` advances when a sweep is accepted, and the
@@ -286,6 +289,8 @@ Where requests meet
    ``sweep_sync`` edge)
    ``sweep_sync`` edge seen before ``active``        ``active`` stays high, and ``drained`` is set only
    falls                                             after that sweep
+   ``CTRL.soft_reset`` set while BIST runs           the run completes, ``bist_done`` and ``BIST_RESULT``
+                                                     are set
    ================================================  ========================================================
 
 Reset behaviour

@@ -131,7 +131,8 @@ least 128 samples long. A rising edge that is not accepted is dropped and sets
 
 The chain's clock gates open at acceptance. They close 128 cycles after the
 edge that captured the last sample of the last sweep, once that sample has left
-the interpolators, unless another sweep was accepted by then.
+the interpolators, unless another sweep is accepted within 126 cycles of
+that edge.
 On every opening, the front end and the estimator restart, so their result does
 not depend on what they held while stopped.
 
@@ -211,19 +212,22 @@ acknowledgement has crossed back. Every crossing path carries a
    ====================  ===========================  ===============  ==========================  ==============================
    Reset                 Clears                       Assertion        Release                     Minimum length
    ====================  ===========================  ===============  ==========================  ==============================
-   ``rst_n`` pin         everything                   asynchronous     synchronized to each clock  16 ``adc_clk`` cycles (160 ns)
+   ``rst_n`` pin         control, status and valid    asynchronous     synchronized to each clock  16 ``adc_clk`` cycles (160 ns)
+                         registers
    ``spi_cs_n`` high     SPI frame logic              asynchronous     asynchronous, as            one ``spi_sck`` period (40 ns)
                                                                        ``spi_cs_n`` falls
    ``CTRL.soft_reset``   ``adc_clk`` datapath,        synchronous      the cycle after the bit     one register write
                          status, bank valid bits                       clears
    ====================  ===========================  ===============  ==========================  ==============================
 
-``rst_n`` reaches every flip-flop's asynchronous clear. Its release goes through
-a two-flop synchronizer on ``adc_clk`` and one on ``spi_sck``. ``spi_sck`` does
-not run during ``rst_n``, so the host must hold ``spi_cs_n`` high while
-``rst_n`` is low and for one SPI period after. The ``spi_sck`` release serves
-only the request and acknowledge synchronizers, which are first used at the end
-of a frame. The minimum ``rst_n`` length of 16 cycles covers the two-flop
+``rst_n`` reaches the asynchronous clear of every control, status and valid
+register. The datapath's data registers and the memories take no reset. Its
+release goes through a two-flop synchronizer on ``adc_clk`` and one on
+``spi_sck``. ``spi_sck`` does not run during ``rst_n``, so the host must hold
+``spi_cs_n`` high while ``rst_n`` is low and for one SPI period after. The
+``spi_sck`` release serves only the acknowledge synchronizer in ``spi_slave``,
+which is first used at the end of a frame. The request synchronizer in
+``reg_file`` runs on ``adc_clk`` and takes the ``adc_clk`` release. The minimum ``rst_n`` length of 16 cycles covers the two-flop
 release, the sweep synchronizer and the request synchronizer, with margin for
 the pad and tree delays. A reset of the SPI frame logic alone (``spi_cs_n``
 high) leaves every ``adc_clk`` register as it was. A soft reset leaves the

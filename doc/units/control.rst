@@ -73,7 +73,7 @@ samples long. Note that the rule holds even when the previous sweep was
 shorter than 32 samples and has already ended. The configuration entry of a
 sweep is rewritten by the next sweep but one, so the spacing keeps it in place
 for at least 163 edges after its sample 0 is captured. That is longer than the
-118-cycle path from the pads to the interpolator outputs.
+117-cycle path from the pads to the interpolator outputs at ``TAPS`` = 4.
 
 A dropped edge produces a one-cycle ``sync_ignored`` pulse after edge k + 3.
 Edges are detected, and dropped edges reported, also during ``srst`` and BIST.

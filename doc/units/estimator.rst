@@ -130,7 +130,7 @@ operand 2X + 1 is multiplied by the 26-bit ``freq_scale``. The appended 1 puts
 the operand in the middle of the truncated range, so the truncation error is
 centred on zero. S2 is shifted right by ``rate_shift``, limited to 22 bits, and
 multiplied as 2X + 1 by the 18-bit ``rate_scale``. The rate shift is the
-largest that keeps the operand's LSB at or below 1/8 of the rate LSB.
+largest that keeps the LSB of 2X + 1 at or below 1/8 of the rate LSB.
 
 .. table:: Scaling
 

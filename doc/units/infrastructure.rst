@@ -120,8 +120,9 @@ select at the wrappers, and drops it only after the macro clocks have stopped.
    leave, edge 9        ``hold`` and ``busy`` cleared, ``done`` pulse
    ===================  ==========================================================
 
-From an idle datapath a run takes 10,258 cycles from the start pulse to
-``done`` (103 us at 100 MHz).
+From an idle datapath, ``STATUS.bist_done`` is set 10,258 edges after the edge
+that serves the ``CTRL`` write that starts the run (103 us at 100 MHz), and
+``bist_busy`` reads 1 from the edge after that one.
 
 .. table:: ``mbist`` results
 
@@ -182,10 +183,11 @@ passes its first edge two edges after the request, so ``clk_rst`` delays the
 request by one register (``corrector_rd_req``) to make it visible on that edge.
 The pending flag clears on soft reset.
 
-``rst_n`` clears every flip-flop asynchronously. Its release is synchronized by
-a ``sync_2ff`` on the trunk (``adc_rst_n``, used by every ``adc_clk`` register)
-and by one on the SPI clock (``spi_rst_n``, used only by the request and
-acknowledge synchronizers of ``spi_slave``). ``spi_slave`` takes the raw
+``rst_n`` asynchronously clears every control, status and valid register. The
+datapath's data registers and the memories take no reset. Its release is
+synchronized by a ``sync_2ff`` on the trunk (``adc_rst_n``, used by every
+``adc_clk`` register with a reset) and by one on the SPI clock (``spi_rst_n``,
+used only by the acknowledge synchronizer of ``spi_slave``). ``spi_slave`` takes the raw
 ``rst_n`` for its frame logic. In ``test_mode`` both synchronizers are bypassed
 and ``rst_n`` drives the resets directly. The SPI clock is ``spi_sck``, or
 ``adc_clk`` in ``test_mode``, through ``clk_mux2`` on the kit's

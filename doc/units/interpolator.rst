@@ -218,17 +218,17 @@ Latency
 
 The latency is 2 TAPS - 1 cycles plus the wait, counted from the instant's
 arrival to ``y``. It does not depend on the window W. The total from the ADC
-pins adds the 2 cycles of capture and the 109 cycles of the aux path.
+pins adds the 1 cycle of capture and the 109 cycles of the aux path.
 
 .. table:: Latency
 
    ====  ======================  ==========================
    TAPS  From the instant        From the pins (limit 128)
    ====  ======================  ==========================
-   3     5                       116
-   4     7                       118
-   5     9                       120
-   6     12                      123
+   3     5                       115
+   4     7                       117
+   5     9                       119
+   6     12                      122
    ====  ======================  ==========================
 
 Channel B
