@@ -44,12 +44,24 @@ STEPS = [
     ("revision 2 bench", "rev2-bench",
      lambda log: signoff_report("build/signoff_rev2_bench", ["design", "bench"])),
     ("revision 2 irq proof", "rev2-irq-proof", lambda log: proof_result(log)),
+    ("revision 2 framer tests", "rev2-unit", lambda log: framer_result(log)),
     ("four-state simulation", "four-state", lambda log: last_line(log, "four_state: PASS")),
     ("floorplan check", "check-floorplan", lambda log: last_line(log, "check_floorplan: PASS")),
     ("clock-gating share", "gating-share", lambda log: last_line(log, "gating_share: PASS")),
     ("early sign-off", "signoff-early",
      lambda log: signoff_report("build/signoff_early", ["sdc", "constrained", "exceptions"])),
 ]
+
+
+def framer_result(log):
+    """The framer runner's tally, with at least one test and none failed."""
+    tallies = re.findall(r"^(\d+) passed, (\d+) failed$", log.read_text(errors="replace"), re.M)
+    if not tallies:
+        return False, "no tally line in its output"
+    passed, failed = (int(value) for value in tallies[-1])
+    if failed or not passed:
+        return False, f"{passed} passed, {failed} failed"
+    return True, f"{passed} framer tests passed"
 
 
 def proof_result(log):

@@ -28,6 +28,8 @@ Ports
    ``y_ok``            in   1      a pair is present
    ``y_first``         in   1      with ``y_ok``, the first pair of a sweep
    ``y_tag``           in   1      with ``y_first``, the configuration tag of the sweep
+   ``m_first``         in   1      sample 0 of a sweep at the generator's input
+   ``m_tag``           in   1      with ``m_first``, the configuration tag of the sweep
    ``chan_b_0/1``      in   1      channel B enable of configuration entries 0 and 1
    ``obuf_a_men``      out  1      write select, with each pair written
    ``obuf_a_wen``      out  1      write enable, equal to ``obuf_a_men``
@@ -85,20 +87,23 @@ Channel B
 ~~~~~~~~~
 
 When channel B is off for a sweep, word 1 of each of its pairs is sent as 0.
-The first pair of a sweep selects ``chan_b_1`` when ``y_tag`` is 1 and
-``chan_b_0`` when it is 0, and the setting is kept for the rest of the sweep.
+The framer keeps one copy of the channel B enable for each configuration tag.
+When sample 0 of a sweep reaches the resampling generator's input
+(``m_first``), the copy of its tag (``m_tag``) is loaded from ``chan_b_0`` or
+``chan_b_1``, as the generator takes its grid from the same markers. The first
+pair of a sweep selects the copy of tag 1 when ``y_tag`` is 1 and the copy of
+tag 0 when it is 0, and the setting is kept for the rest of the sweep.
 ``y_tag`` is the ``m_tag`` marker of the sample on which the instant falls,
-carried through the interpolator beside ``y_first``. The selection therefore
-follows the tag that ``sweep_ctrl`` gave the sweep, even when the sweep before
-produced no instant at all. Word 1 is cleared on its way into the input
-register, so the stored pair already carries it.
+carried through the interpolator beside ``y_first``. Word 1 is cleared on its
+way into the input register, so the stored pair already carries it.
 
-The first instant of a sweep falls on sample 0 unless the step there is 0, and
-at ``TAPS`` = 4 its pair is taken into the framer 119 cycles after that sample
-was captured. The configuration entry of a sweep is rewritten at the earliest
-163 cycles after its sample 0, so the setting is read in time. If the first
-instant of a sweep comes 44 or more samples after sample 0, the framer may
-read the entry of the next sweep but one.
+Sample 0 is at the generator's input 106 cycles after the edge that captured
+it, and its configuration entry is rewritten at the earliest 163 cycles after
+that edge, so each copy holds the setting that its sweep was accepted with. A
+copy is reloaded only by the next sweep of the same tag, whose sample 0 comes
+at least 256 samples later. The selection therefore holds however late the
+first instant of a sweep comes, and also when the sweep before produced no
+instant at all.
 
 Frame marks
 ~~~~~~~~~~~
@@ -127,8 +132,9 @@ out.
 Soft reset and gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-``srst`` clears the pointers, the FIFO, the channel B setting and the output
-register.
+``srst`` clears the pointers, the FIFO, the channel B setting of the running
+sweep and the output register. The two copies of the entries are cleared only
+by ``rst_n``, because every sweep loads its own copy at sample 0.
 The buffer is then empty, the bus is idle from the next cycle, and the next
 pair passes through in 5 cycles.
 
@@ -143,11 +149,13 @@ them.
 Verification
 ------------
 
-The framer tests run with those of the interpolators, from the repository root:
+The framer tests run with those of the interpolators. ``make rev2-unit`` runs
+them on the patched copy of layout revision 2 (``build/rev2``), which has the
+copies of the channel B entries:
 
 .. code-block:: text
 
-   python3 tests/unit/interp/run.py --only framer
+   make rev2-unit
 
 The testbench contains the framer and a behavioural stand-in for the
 ``obuf_ram`` wrapper with its read timing. Each test is compared cycle by cycle
@@ -174,13 +182,18 @@ enable of ``busy`` or the chain's enable, as the root gate does.
    channel B by sweep       six sweeps with different entries, word 1 cleared by tag
    sweeps without pairs     four sweeps without pairs among five with pairs, one of them right
                             after the reset, and an entry rewritten within a sweep
+   entry rewritten after    12 sweeps, each entry rewritten for the sweep after next 100 to 120
+   sample 0                 lines after its ``m_first``, and four first pairs after the next
+                            sweep's ``m_first``, word 1 by the setting at ``m_first``
    soft reset               ``srst`` with 300 pairs queued, bus idle, next pair in 5 cycles
    gated drain              700 pairs, then the chain stops and ``busy`` alone drains the buffer
    =======================  ====================================================================
 
 The testbench drives a random ``y_tag`` on cycles without a pair and the
-sweep's tag on every pair. All 10 tests passed. Three planted faults, each in a
-copy of the RTL, were found.
+sweep's tag on every pair, and one ``m_first`` with the sweep's tag 101 to 140
+lines before each sweep's first pair, with a random ``m_tag`` on the other
+lines. All 11 tests and the model's self-test passed. Every planted fault,
+each in a copy of the RTL, was found.
 
 .. table:: Planted faults in this unit
 
@@ -190,15 +203,25 @@ copy of the RTL, were found.
    tag polarity swapped (``chan_b_0`` on tag 1)        2 of 30 tests fail
    ``y_tag`` ignored, own tag toggled per first pair   1 of 30 tests fails
    no read while a pair waits in the input register    5 of 30 tests fail
+   entry read at the first pair, not copied            1 of 12 tests fails
+   copy loaded on every cycle, not on ``m_first``      1 of 12 tests fails
+   ``m_tag`` ignored, both copies loaded               1 of 12 tests fails
+   ``m_first`` ignored, copy loaded on its tag         1 of 12 tests fails
+   tag polarity of the copies swapped                  8 of 12 tests fail
+   ``y_tag`` selects the other copy                    9 of 12 tests fail
    ==================================================  ==================
 
 The tests do not reach the FIFO's ninth entry, which needs the first pair of a
-sweep on its last sample behind a full buffer.
+sweep on its last sample behind a full buffer. Only the test with rewritten
+entries can tell a copy from the entry itself, and it runs in the free-running
+build only. A soft reset between a sweep's ``m_first`` and its first pair and an
+``m_first`` on the edge of its own first pair are not driven.
 
 Size
 ----
 
 The estimate of the interpolator section, with the same flow settings, gives
-721 cells, 173 flip-flops and 13,374 um2 for ``out_framer``. The worst
+721 cells, 173 flip-flops and 13,374 um2 for ``out_framer`` without the copies
+of the channel B entries, which add two flip-flops and five gates. The worst
 register-to-register path leaves 7.02 ns of slack at the slow corner without
 wires.
