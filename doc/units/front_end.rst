@@ -249,9 +249,11 @@ closed clock gate. Only ``m_restart`` breaks the chain. The step is formed from
 the untruncated angle minus 16 phase[n - 1], which gives the same bits because
 the subtracted value has no fraction.
 
-Against the exact angle of its input, the phase is within 2 LSB for input
-magnitudes of 4,000 and more, and its RMS error is 0.9 LSB at a magnitude of
-4,800 (an aux amplitude of 300 ADC LSB). This is well below the phase noise
+Against the exact angle of its input, the phase is within 4 LSB for input
+magnitudes of 4,000 and more and within 2.3 LSB from 8,000 (worst 3.94 and
+2.24 LSB over every input that the Hilbert filter can produce, run
+``accuracy_search``). Its RMS error is 0.8 LSB at a magnitude of 4,800 (an aux
+amplitude of 300 ADC LSB). This is well below the phase noise
 that the 10-bit aux sample brings.
 
 Pipeline

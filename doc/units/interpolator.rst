@@ -164,7 +164,7 @@ of -2048 to 2047 maps onto -32768 to 32752. Overshoot of the polynomial beyond
 that range saturates. Rounding is to nearest, with halves rounded up, once in
 each Horner step and once at the output.
 
-G and R are set per ``TAPS`` so that the result stays within 0.6 LSB of the
+G and R are set per ``TAPS`` so that the result stays within 0.75 LSB of the
 exact rational polynomial, of which 0.5 LSB is the final rounding. The rules
 are G = 7 - floor(log2 D) and R = 19 + ceil(log2 D). At mu = 0 the result is
 exactly 16 x_m. The widths are the smallest that hold every value for
@@ -172,18 +172,21 @@ full-scale inputs and every mu code, with one LSB per rounding added.
 
 .. table:: Settings and widths
 
-   ====  ===  =====  ==  ==  =======  ==  ===========  =============  =========
-   TAPS  D    u      G   R   K        S   h (bits)     Worst error    Wait
-   ====  ===  =====  ==  ==  =======  ==  ===========  =============  =========
-   3     2    14     6   20  524288   22  21           0.557 LSB      0
-   4     6    16     5   22  699051   23  21           0.568 LSB      0
-   5     24   18     3   24  699051   23  22           0.593 LSB      0
-   6     120  21     1   26  559241   23  22           0.577 LSB      1
-   ====  ===  =====  ==  ==  =======  ==  ===========  =============  =========
+   ====  ===  =====  ==  ==  =======  ==  ===========  =========  ===========  =========
+   TAPS  D    u      G   R   K        S   h (bits)     Bound      Worst found  Wait
+   ====  ===  =====  ==  ==  =======  ==  ===========  =========  ===========  =========
+   3     2    14     6   20  524288   22  21           0.563 LSB  0.562 LSB    0
+   4     6    16     5   22  699051   23  21           0.646 LSB  0.645 LSB    0
+   5     24   18     3   24  699051   23  22           0.687 LSB  0.681 LSB    0
+   6     120  21     1   26  559241   23  22           0.742 LSB  0.730 LSB    1
+   ====  ===  =====  ==  ==  =======  ==  ===========  =========  ===========  =========
 
-M is 20 bits wide and ``wide`` 17 bits at every setting. The worst errors are
-those of the model's self-test, over 20,000 cases per setting with full-scale
-patterns and the mu codes 0, 1, 2048 and 4095 among them.
+M is 20 bits wide and ``wide`` 17 bits at every setting. The bound adds, at
+every mu code, the largest effect of the error of M on the largest Horner
+value, the Horner roundings carried through M, and the final rounding. The
+worst error found is the largest of a search at every mu code over
+near-full-scale patterns, random patterns and their neighbourhoods (run
+``accuracy_search``), so it is a search result, not a proof.
 
 Pipeline
 ~~~~~~~~
