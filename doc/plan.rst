@@ -571,7 +571,7 @@ No limit is given at the 125 C of the slow corner, so the grid is checked at
 its supply pads, so each core supply pad's current is reported and left
 unchecked.
 
-Layout revision 2, a metal-only change (release 1.4)
+Layout revision 2, a metal-only change (release 1.5)
 ----------------------------------------------------
 
 Release 1.3 (commit 327a2d7, run ``make_r13d``) is the frozen design.
@@ -581,17 +581,23 @@ document (Registers). The reason is the work that a host does between
 bursts: BIST, a read of the idle bank and a change of configuration wait
 until the chip is idle, and with the bit on ``irq`` the host starts that work
 on the interrupt instead of polling ``STATUS.active`` over SPI, where each
-poll is a 48-bit frame of about 2 us. The change is made in metal on release
-1.3's routed database, with its spare cells, and its layout is revision 2.
+poll is a 48-bit frame of about 2 us. Release 1.5 adds to the same change
+the framer's copies of the channel B enables, taken when a sweep's sample 0
+reaches the generator (Output framer, Channel B), so that word 1 follows the
+setting that the sweep was accepted with however late its first instant
+comes. The change is made in metal on release 1.3's routed database, with its
+spare cells, and its layout is revision 2. Release 1.4 had the register
+change alone and is replaced by release 1.5. The ID stays 0x0FD20002.
 
 Method
 ~~~~~~
 
 The frozen RTL, model and testbench stay as they are, and ``make`` rebuilds
 release 1.3 from them. The changes to the RTL (``reg_file.sv``), the model,
-the testbench and the design description are patches under ``eco/``, which
-``make rev2-copy`` applies to a copy under ``build/rev2``, where the bench
-vectors are generated again from the patched model. The copy is
+the framer (``out_framer.sv`` and ``ofdr_core.sv``), the model, the testbench,
+the framer's unit tests and the design description are patches under
+``eco/``, which ``make rev2-copy`` applies to a copy under ``build/rev2``,
+where the bench vectors are generated again from the patched model. The copy is
 synthesised by the frozen synthesis script (``make rev2-synth``), and that
 netlist is the reference for equivalence.
 
@@ -605,18 +611,27 @@ towards the reset state: the address decodes of ``ID``, ``STATUS`` and
 its hold cells. It finds by their place in the cone the read terms of data
 bits 0, 1 and 6 (the input of the gate that joins them with the read
 qualifier that every bit shares) and a partial OR of ``STATUS`` and
-``IRQ_MASK`` at ``irq``'s D pin. It then compares the next state of every
-register of the register file, with the patch applied, against the patched
-synthesis over 4,096 patterns, and fails on any difference
-(``tests/rev2_patch_bad.py`` shows four spoilt patches caught).
+``IRQ_MASK`` at ``irq``'s D pin. For the framer it takes the sample markers
+at the corrector's output and the two channel B enables from their
+flip-flops, and finds the framer's pins that read an enable by walking back
+from the framer's registers to the first net that carries an enable or its
+complement. Such a pin moves to the copy's Q or Q_N. The script then compares
+the next state of every register of the register file and the framer, and of
+every register that a moved pin reaches, with the patch applied, against the
+patched synthesis over 4,096 patterns, and fails on any difference
+(``tests/rev2_patch_bad.py`` shows seven spoilt patches caught).
 
 The flow stage ``flow/rev2_eco.tcl`` reads release 1.3's final database,
-takes each cell from the spare cluster nearest the ``STATUS`` flip-flops that
-still has one of its kind, and connects it. The three flip-flops take their
-clock from the leaf of the ``STATUS`` clock with the most room under the
+takes each cell from the spare cluster nearest its unit (the centre of the
+``STATUS`` flip-flops, or the framer's ``chan_b_on`` flip-flop) that still has
+one of its kind, and connects it. The register file's three flip-flops take
+their clock from the leaf of the ``STATUS`` clock with the most room under the
 fanout limit of 8, and their reset and scan enable from the register file's
-nets with room. They are stitched into the scan chain ahead of a ``STATUS``
-flip-flop on that leaf, so that the shift hops among them see no skew. The
+nets with room. The framer's two take the clock, reset and scan enable of the
+framer flip-flops nearest them with room, since the framer's leaves spread
+over a wider area. Each unit's new flip-flops are stitched into the scan chain
+ahead of a flip-flop on their leaf, so that the shift hops among them see no
+skew. The
 stage destroys the wires of every net whose pins changed, including the
 clusters' tie-low nets, and routes them again (incremental global route,
 then detailed route). A rerouted net that breaks the antenna rule stops the

@@ -2,9 +2,10 @@
 
 # The patch (scripts/rev2_patch.py) names the frozen layout's nets that the
 # change reads and the spare-kit cells that it needs. This stage takes those
-# cells from the spare clusters nearest the register file, connects them,
-# and reroutes only the nets whose pins change. No cell is added, removed,
-# moved or resized, and the fill and decaps stay in place.
+# cells from the spare clusters nearest the unit that each gate joins (the
+# register file or the framer), connects them, and reroutes only the nets
+# whose pins change. No cell is added, removed, moved or resized, and the
+# fill and decaps stay in place.
 read_db $::env(REV2_IN)
 source $::env(REV2_PATCH)
 set block [ord::get_db_block]
@@ -73,34 +74,50 @@ foreach inst $status_flops {
   incr sum_x $x
   incr sum_y $y
 }
-set home_x [expr {$sum_x / [llength $status_flops]}]
-set home_y [expr {$sum_y / [llength $status_flops]}]
+set home_x(register_file) [expr {$sum_x / [llength $status_flops]}]
+set home_y(register_file) [expr {$sum_y / [llength $status_flops]}]
 puts [format "rev2: %d STATUS flip-flops centred at (%.1f, %.1f) um" [llength $status_flops] \
-  [expr {double($home_x) / $dbu}] [expr {double($home_y) / $dbu}]]
+  [expr {double($home_x(register_file)) / $dbu}] [expr {double($home_y(register_file)) / $dbu}]]
 
-# Rank the spare clusters by distance from the register file
+# Find the framer's channel B flip-flop
+set framer_home ""
+foreach inst [$block getInsts] {
+  if {[string match {u_core.u_out_framer.chan_b_on*} [$inst getName]]} {
+    set framer_home $inst
+  }
+}
+if {$framer_home eq ""} {
+  error "rev2: no channel B flip-flop of the framer found"
+}
+lassign [centre $framer_home] home_x(framer) home_y(framer)
+puts [format "rev2: framer home [$framer_home getName] at (%.1f, %.1f) um" \
+  [expr {double($home_x(framer)) / $dbu}] [expr {double($home_y(framer)) / $dbu}]]
+
+# Rank the spare clusters by distance from each unit
 set cluster_cells [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_c\d+_r\d+|spare_g\d+)_(\w+)$} [$inst getName] -> cluster kind]} {
     dict lappend cluster_cells $cluster $inst
   }
 }
-set ranked {}
-foreach cluster [dict keys $cluster_cells] {
-  set tie [$block findInst ${cluster}_tielo]
-  lassign [centre $tie] x y
-  lappend ranked [list [expr {hypot($x - $home_x, $y - $home_y)}] $cluster]
+foreach group {register_file framer} {
+  set ranked($group) {}
+  foreach cluster [dict keys $cluster_cells] {
+    set tie [$block findInst ${cluster}_tielo]
+    lassign [centre $tie] x y
+    lappend ranked($group) [list [expr {hypot($x - $home_x($group), $y - $home_y($group))}] $cluster]
+  }
+  set ranked($group) [lsort -real -index 0 $ranked($group)]
 }
-set ranked [lsort -real -index 0 $ranked]
 
 # Take each cell from the nearest cluster that still has one of its kind
-set kit_kind {dff dff inv inv0 nand2 nand2 nor2 nor2 and2 and2 or2 or2 mux2 mux2 buf buf0}
+set kit_kind {dff dff inv inv0 nand2 nand2 nor2 nor2 and2 and2 or2 or2 xor2 xor2 mux2 mux2 buf buf0}
 set taken [dict create]
 set used {}
 foreach gate $rev2_gates {
-  lassign $gate name kind pins
+  lassign $gate name kind pins group
   set spare ""
-  foreach entry $ranked {
+  foreach entry $ranked($group) {
     set cluster [lindex $entry 1]
     set candidate [$block findInst ${cluster}_[dict get $kit_kind $kind]]
     if {$candidate ne "NULL" && ![dict exists $taken [$candidate getName]]} {
@@ -112,11 +129,12 @@ foreach gate $rev2_gates {
     error "rev2: no spare $kind left for $name"
   }
   dict set taken [$spare getName] $name
-  lappend used [list $spare $cluster $name $kind]
-  puts [format "rev2: %-14s %-6s %s, %.0f um from the register file" $name $kind [$spare getName] [expr {[lindex $entry 0] / $dbu}]]
+  lappend used [list $spare $cluster $name $kind $group]
+  puts [format "rev2: %-14s %-6s %s, %.0f um from the %s" $name $kind [$spare getName] [expr {[lindex $entry 0] / $dbu}] \
+    [string map {_ " "} $group]]
 }
 foreach entry $used {
-  lassign $entry spare cluster name kind
+  lassign $entry spare cluster name kind group
   set cell($name) $spare
   set cluster_of($name) $cluster
 }
@@ -135,11 +153,11 @@ proc output_pin {inst} {
   error "rev2: [$inst getName] has no output"
 }
 foreach entry $used {
-  lassign $entry spare cluster name kind
+  lassign $entry spare cluster name kind group
   $spare setDoNotTouch 0
   set net_of($name) [odb::dbNet_create $block rev2_$name]
   [output_pin $spare] connect $net_of($name)
-  if {$kind eq "dff" && [string match "* ${name}_n*" $rev2_gates]} {
+  if {$kind eq "dff" && ([string match "* ${name}_n*" $rev2_gates] || [string match "* ${name}_n*" $rev2_rewires])} {
     set net_of(${name}_n) [odb::dbNet_create $block rev2_${name}_n]
     [$spare findITerm Q_N] connect $net_of(${name}_n)
   }
@@ -195,7 +213,7 @@ foreach cluster [lsort -unique [lmap entry $used {lindex $entry 1}]] {
   [find_net ${cluster}_low] setDoNotTouch 0
 }
 foreach gate $rev2_gates {
-  lassign $gate name kind pins
+  lassign $gate name kind pins group
   set spare $cell($name)
   foreach {pin label} $pins {
     set iterm [$spare findITerm $pin]
@@ -207,8 +225,10 @@ foreach gate $rev2_gates {
 }
 
 # Clock, reset and scan enable of the new flip-flops
-# Each comes from a net that already serves the STATUS flip-flops, with room
-# under the Liberty fanout limit of 8.
+# Each comes from a net that already serves the unit's flip-flops, with room
+# under the Liberty fanout limit of 8. The register file's take the STATUS
+# leaf and the reset and scan-enable nets with the most room; the framer's,
+# spread over a wider area, take those of the framer flip-flop nearest them.
 proc net_with_room {pin flops needed} {
   upvar 1 fanout_limit limit
   set best ""
@@ -223,77 +243,126 @@ proc net_with_room {pin flops needed} {
   }
   return $best
 }
-set new_flops {}
+proc nearest_net_with_room {pin flops needed x y} {
+  upvar 1 fanout_limit limit
+  set ranked {}
+  foreach inst $flops {
+    lassign [centre $inst] flop_x flop_y
+    lappend ranked [list [expr {hypot($flop_x - $x, $flop_y - $y)}] $inst]
+  }
+  foreach entry [lsort -real -index 0 $ranked] {
+    set net [[[lindex $entry 1] findITerm $pin] getNet]
+    if {$limit - ([llength [$net getITerms]] - 1) >= $needed} {
+      return $net
+    }
+  }
+  return ""
+}
+foreach group {register_file framer} {
+  set new_flops($group) {}
+}
 foreach entry $used {
-  lassign $entry spare cluster name kind
+  lassign $entry spare cluster name kind group
   if {$kind eq "dff"} {
-    lappend new_flops $spare
+    lappend new_flops($group) $spare
   }
 }
-set register_flops {}
-foreach inst [$block getInsts] {
-  if {[string match u_core.u_reg_file.* [$inst getName]] && [$inst findITerm SCE] ne "NULL"} {
-    lappend register_flops $inst
+foreach {group pattern} {register_file u_core.u_reg_file.* framer u_core.u_out_framer.*} {
+  set unit_flops($group) {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm SCE] ne "NULL"} {
+      lappend unit_flops($group) $inst
+    }
   }
 }
-set clock_net [net_with_room CLK $status_flops [llength $new_flops]]
-if {$clock_net eq ""} {
-  error "rev2: no leaf of the STATUS clock has room for [llength $new_flops] flip-flops"
-}
-puts "rev2: clock leaf [$clock_net getName]"
-foreach flop $new_flops {
-  foreach {pin} {CLK RESET_B SCE} {
-    [$flop findITerm $pin] disconnect
+foreach group {register_file framer} {
+  set flops $new_flops($group)
+  if {[llength $flops] == 0} {
+    continue
   }
-  [$flop findITerm CLK] connect $clock_net
-  set reset_net [net_with_room RESET_B $register_flops 1]
-  set enable_net [net_with_room SCE $register_flops 1]
-  if {$reset_net eq "" || $enable_net eq ""} {
-    error "rev2: no reset or scan-enable net of the register file has room"
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [centre $flop] x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  [$flop findITerm RESET_B] connect $reset_net
-  [$flop findITerm SCE] connect $enable_net
-  puts "rev2: [$flop getName] reset [$reset_net getName], scan enable [$enable_net getName]"
+  set near_x [expr {$sum_x / [llength $flops]}]
+  set near_y [expr {$sum_y / [llength $flops]}]
+  if {$group eq "register_file"} {
+    set clock_net($group) [net_with_room CLK $status_flops [llength $flops]]
+  } else {
+    set clock_net($group) [nearest_net_with_room CLK $unit_flops($group) [llength $flops] $near_x $near_y]
+  }
+  if {$clock_net($group) eq ""} {
+    error "rev2: no leaf of the $group clock has room for [llength $flops] flip-flops"
+  }
+  puts "rev2: $group clock leaf [$clock_net($group) getName]"
+  foreach flop $flops {
+    foreach {pin} {CLK RESET_B SCE} {
+      [$flop findITerm $pin] disconnect
+    }
+    [$flop findITerm CLK] connect $clock_net($group)
+    if {$group eq "register_file"} {
+      set reset_net [net_with_room RESET_B $unit_flops($group) 1]
+      set enable_net [net_with_room SCE $unit_flops($group) 1]
+    } else {
+      lassign [centre $flop] x y
+      set reset_net [nearest_net_with_room RESET_B $unit_flops($group) 1 $x $y]
+      set enable_net [nearest_net_with_room SCE $unit_flops($group) 1 $x $y]
+    }
+    if {$reset_net eq "" || $enable_net eq ""} {
+      error "rev2: no reset or scan-enable net of the $group has room"
+    }
+    [$flop findITerm RESET_B] connect $reset_net
+    [$flop findITerm SCE] connect $enable_net
+    puts "rev2: [$flop getName] reset [$reset_net getName], scan enable [$enable_net getName]"
+  }
 }
 
-# Stitch the new flip-flops into the chain ahead of a flip-flop on the same
-# clock leaf, so that the hops between them see no skew
-set next ""
-foreach inst [$clock_net getITerms] {
-  set flop [$inst getInst]
-  if {[lsearch $new_flops $flop] < 0 && [$flop findITerm SCD] ne "NULL"} {
-    set scan_net [[$flop findITerm SCD] getNet]
-    set source $scan_net
-    for {set step 0} {$step < 8} {incr step} {
-      set driver ""
-      foreach iterm [$source getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
+# Stitch each unit's new flip-flops into the chain ahead of a flip-flop on
+# the same clock leaf, so that the hops between them see no skew
+foreach group {register_file framer} {
+  if {[llength $new_flops($group)] == 0} {
+    continue
+  }
+  set next ""
+  foreach inst [$clock_net($group) getITerms] {
+    set flop [$inst getInst]
+    if {[lsearch $new_flops($group) $flop] < 0 && [$flop findITerm SCD] ne "NULL"} {
+      set scan_net [[$flop findITerm SCD] getNet]
+      set source $scan_net
+      for {set step 0} {$step < 8} {incr step} {
+        set driver ""
+        foreach iterm [$source getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
         }
+        if {$driver eq "" || [[$driver getMaster] getName] ni {sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_buf_2}} {
+          break
+        }
+        set source [[$driver findITerm A] getNet]
       }
-      if {$driver eq "" || [[$driver getMaster] getName] ni {sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_buf_2}} {
+      if {$driver ne "" && [$driver findITerm SCD] ne "NULL"} {
+        set next $flop
         break
       }
-      set source [[$driver findITerm A] getNet]
-    }
-    if {$driver ne "" && [$driver findITerm SCD] ne "NULL"} {
-      set next $flop
-      break
     }
   }
+  if {$next eq ""} {
+    error "rev2: no chain member on the clock leaf [$clock_net($group) getName] with a flip-flop ahead of it"
+  }
+  set scan_in [[$next findITerm SCD] getNet]
+  puts "rev2: new $group flip-flops go into the chain between [$driver getName] and [$next getName]"
+  [$next findITerm SCD] disconnect
+  foreach flop $new_flops($group) {
+    [$flop findITerm SCD] disconnect
+    [$flop findITerm SCD] connect $scan_in
+    set scan_in [[$flop findITerm Q] getNet]
+  }
+  [$next findITerm SCD] connect $scan_in
 }
-if {$next eq ""} {
-  error "rev2: no chain member on the clock leaf [$clock_net getName] with a flip-flop ahead of it"
-}
-set scan_in [[$next findITerm SCD] getNet]
-puts "rev2: new flip-flops go into the chain between [$driver getName] and [$next getName]"
-[$next findITerm SCD] disconnect
-foreach flop $new_flops {
-  [$flop findITerm SCD] disconnect
-  [$flop findITerm SCD] connect $scan_in
-  set scan_in [[$flop findITerm Q] getNet]
-}
-[$next findITerm SCD] connect $scan_in
 
 # Move the rewired pins of the frozen cells onto the new gates
 foreach rewire $rev2_rewires {
@@ -353,7 +422,7 @@ if {$unrouted > 0} {
 set stream [open $::env(REV2_SPARES) w]
 puts $stream "instance,master,cluster,function"
 foreach entry $used {
-  lassign $entry spare cluster name kind
+  lassign $entry spare cluster name kind group
   puts $stream "[$spare getName],[[$spare getMaster] getName],$cluster,$name"
 }
 close $stream

@@ -12,14 +12,17 @@ LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.l
 PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
 REG = "u_core.u_reg_file."
+FRAMER = "u_core.u_out_framer."
 
 # Gates of the change, in spare-kit cells
-# Each row: name, kind, inputs by pin. An input is a found net (a key of the
-# found table), a new cell's name (NAME_n for a flip-flop's Q_N), or
-# "tie_low". Flip-flops take D only here; the flow stage gives them clock,
-# reset and scan. The mix fits three clusters of the kit, one flip-flop and
-# one each of nand2, nor2, and2, or2 and mux2 from each, and one inverter.
-PATCH = [
+# Each row: name, kind, inputs by pin, and the unit whose cells the gate
+# joins. An input is a found net (a key of the found table), a new cell's
+# name (NAME_n for a flip-flop's Q_N), or "tie_low". Flip-flops take D only
+# here; the flow stage gives them clock, reset and scan from their unit's
+# flip-flops. The register file's mix fits three clusters of the kit, one
+# flip-flop and one each of nand2, nor2, and2, or2 and mux2 from each, and
+# one inverter; the framer's fits two.
+REGISTER_FILE_PATCH = [
     ("active_last", "dff", {"D": "active"}),
     ("drained", "dff", {"D": "drained_next"}),
     ("mask", "dff", {"D": "mask_next"}),
@@ -41,7 +44,38 @@ PATCH = [
     ("bit0", "mux2", {"S": "addr0", "A0": "read0_old", "A1": "tie_low"}),
 ]
 
+# The framer's copy of each tag's channel B setting, taken at sample 0
+# The entries' flip-flops sit on the early, ungated clock of sweep_ctrl and
+# the copies on the framer's gated leaves, about 0.8 ns later, so each entry
+# passes five spare cells on its way to its copy to meet hold at the fast
+# corner. A nand2 or nor2 with both inputs on one net serves as an inverter,
+# and the second nand2 of entry 0 comes from the next cluster, so that the
+# hop there and back adds wire.
+FRAMER_PATCH = [
+    ("chan_b_0_delay_1", "buf", {"A": "chan_b_0"}),
+    ("chan_b_0_delay_2", "or2", {"A": "chan_b_0_delay_1", "B": "tie_low"}),
+    ("chan_b_0_delay_3", "xor2", {"A": "chan_b_0_delay_2", "B": "tie_low"}),
+    ("chan_b_0_delay_4", "nand2", {"A": "chan_b_0_delay_3", "B": "chan_b_0_delay_3"}),
+    ("chan_b_0_delay_5", "nand2", {"A": "chan_b_0_delay_4", "B": "chan_b_0_delay_4"}),
+    ("sweep_chan_b_0", "dff", {"D": "chan_b_0_next"}),
+    ("first_n", "inv", {"A": "m_first"}),
+    ("take_0", "nor2", {"A": "first_n", "B": "m_tag"}),
+    ("take_1", "and2", {"A": "m_first", "B": "m_tag"}),
+    ("chan_b_0_next", "mux2", {"S": "take_0", "A0": "sweep_chan_b_0", "A1": "chan_b_0_delay_5"}),
+    ("chan_b_1_delay_1", "buf", {"A": "chan_b_1"}),
+    ("chan_b_1_delay_2", "or2", {"A": "chan_b_1_delay_1", "B": "tie_low"}),
+    ("chan_b_1_delay_3", "xor2", {"A": "chan_b_1_delay_2", "B": "tie_low"}),
+    ("chan_b_1_delay_4", "nor2", {"A": "chan_b_1_delay_3", "B": "chan_b_1_delay_3"}),
+    ("chan_b_1_delay_5", "inv", {"A": "chan_b_1_delay_4"}),
+    ("sweep_chan_b_1", "dff", {"D": "chan_b_1_next"}),
+    ("chan_b_1_next", "mux2", {"S": "take_1", "A0": "sweep_chan_b_1", "A1": "chan_b_1_delay_5"}),
+]
+
+PATCH = [row + ("register_file",) for row in REGISTER_FILE_PATCH] + [row + ("framer",) for row in FRAMER_PATCH]
+
 # Pins of existing gates that take a new gate's output in place of their net
+# The framer's pins that read an entry's channel B setting are found by
+# function and added as framer_pin_N rows.
 REWIRES = [("irq_partial_old", "irq_partial"), ("read6_old", "bit6"), ("read1_old", "bit1"), ("read0_old", "bit0")]
 
 FUNCTIONS = {
@@ -52,6 +86,8 @@ FUNCTIONS = {
     "and2": lambda p: p["A"] & p["B"],
     "or2": lambda p: p["A"] | p["B"],
     "mux2": lambda p: (p["A0"] & ~p["S"]) | (p["A1"] & p["S"]),
+    "xor2": lambda p: p["A"] ^ p["B"],
+    "buf": lambda p: p["A"],
 }
 
 
@@ -186,11 +222,15 @@ def seeds():
     return seed_values
 
 
-def flop(netlist, name):
-    matches = [inst for inst in netlist.insts if inst.startswith(REG + name + "$") or inst == REG + name]
+def named_flop(netlist, name):
+    matches = [inst for inst in netlist.insts if inst.startswith(name + "$") or inst == name]
     if len(matches) != 1:
-        sys.exit(f"rev2_patch: FAIL, {len(matches)} flip-flops named {REG}{name}")
+        sys.exit(f"rev2_patch: FAIL, {len(matches)} flip-flops named {name}")
     return matches[0]
+
+
+def flop(netlist, name):
+    return named_flop(netlist, REG + name)
 
 
 def one_net(label, candidates):
@@ -291,7 +331,60 @@ def find_nets(final, simulator, synth, synth_simulator):
     found["irq_partial_old"] = driver[1]["B1"]
     found["irq_partial_old@pin"] = (final.driver[final.flops()[irq]["D"]][0], "B1")
     found["qualifier"] = qualifier
+    find_framer_nets(final, simulator, found)
     return found
+
+
+def find_framer_nets(final, simulator, found):
+    """Markers and entries that the framer's copies take, and the framer's pins that read an entry."""
+    value = simulator.value
+    for label, name in (("m_first", "u_core.u_sweep_corrector.out_m_first"), ("m_tag", "u_core.u_sweep_corrector.out_m_tag"),
+                        ("chan_b_0", "u_core.u_sweep_ctrl.chan_b_0"), ("chan_b_1", "u_core.u_sweep_ctrl.chan_b_1")):
+        found[label] = final.flops()[named_flop(final, name)]["Q"]
+
+    # Each pin takes the copy of its entry, or the copy's Q_N where it reads the complement
+    targets = {}
+    for index in (0, 1):
+        function = value(found[f"chan_b_{index}"])
+        targets[function] = f"sweep_chan_b_{index}"
+        targets[~function & MASK] = f"sweep_chan_b_{index}_n"
+
+    # Walk back from every framer register to the first nets that carry an entry
+    pins = []
+    seen = set()
+    frontier = [(name, "D", 0) for name in final.flops() if name.startswith(FRAMER)]
+    while frontier:
+        inst, pin, depth = frontier.pop()
+        if (inst, pin) in seen or pin not in final.insts[inst][1]:
+            continue
+        seen.add((inst, pin))
+        net = final.insts[inst][1][pin]
+        if value(net) in targets:
+            pins.append((inst, pin, net, targets[value(net)]))
+            continue
+        source = final.driver.get(net)
+        if source is None or final.sequential(source[0]) or depth >= 16:
+            continue
+        cell, driver_pins = final.insts[source[0]]
+        library = final.cells[cell][0]
+        frontier += [(source[0], input_pin, depth + 1) for input_pin in driver_pins
+                     if library.get(input_pin, (None,))[0] == "input"]
+    if not pins:
+        sys.exit("rev2_patch: FAIL, no framer pin reads a channel B entry")
+    for index, (inst, pin, net, gate) in enumerate(sorted(pins)):
+        found[f"framer_pin_{index}"] = net
+        found[f"framer_pin_{index}@pin"] = (inst, pin)
+        found[f"framer_pin_{index}@gate"] = gate
+
+
+def rewires(found):
+    """Fixed rewires of the register file, then the framer's pins."""
+    rows = list(REWIRES)
+    index = 0
+    while f"framer_pin_{index}" in found:
+        rows.append((f"framer_pin_{index}", found[f"framer_pin_{index}@gate"]))
+        index += 1
+    return rows
 
 
 # Nets that any copy of equal function may stand for. The flow stage takes
@@ -300,14 +393,14 @@ def find_nets(final, simulator, synth, synth_simulator):
 # soft reset's own flip-flop output, one load took 0.21 ns from the
 # estimator's address paths at the slow corner, run rev2_dev).
 CHOICE_LABELS = ("active", "active_n", "addr0", "addr2", "addr2_n", "addr3", "bist_busy", "ctrl_clear_n",
-                 "mask_write", "soft_reset", "status_write")
+                 "mask_write", "soft_reset", "status_write", "m_first", "m_tag", "chan_b_0", "chan_b_1")
 FANOUT_LIMIT = 8
 
 
 def choices(final, simulator, found):
     """Copies of each flexible net, leaves first, each with room for the loads that the patch adds."""
     uses = {}
-    for _, _, inputs in PATCH:
+    for _, _, inputs, _ in PATCH:
         for net in inputs.values():
             uses[net] = uses.get(net, 0) + 1
     nets = [net for net in final.driver if not final.sequential(final.driver[net][0])]
@@ -363,16 +456,19 @@ def cone_nets(netlist, net, depth):
     return result
 
 
-NEW_REGISTERS = {"active_last": "active_last", "drained": "status[6]", "mask": "irq_mask[6]"}
+NEW_REGISTERS = {"active_last": REG + "active_last", "drained": REG + "status[6]", "mask": REG + "irq_mask[6]",
+                 "sweep_chan_b_0": FRAMER + "chan_b_sweep_0", "sweep_chan_b_1": FRAMER + "chan_b_sweep_1"}
+NEXT_STATE = {REG + "active_last": "active", REG + "status[6]": "drained_next", REG + "irq_mask[6]": "mask_next",
+              FRAMER + "chan_b_sweep_0": "chan_b_0_next", FRAMER + "chan_b_sweep_1": "chan_b_1_next"}
 
 
 def patched_values(final, simulator, found, synth):
     """Next-state values of the changed registers with the patch applied."""
     seed = simulator.seed_values
     new = {}
-    for name, kind, _ in PATCH:
+    for name, kind, _, _ in PATCH:
         if kind == "dff":
-            new[name] = seed(flop(synth, NEW_REGISTERS[name]))
+            new[name] = seed(named_flop(synth, NEW_REGISTERS[name]))
             new[name + "_n"] = ~new[name] & MASK
 
     def resolve(net):
@@ -381,14 +477,14 @@ def patched_values(final, simulator, found, synth):
         if net in new:
             return new[net]
         return simulator.value(found[net])
-    for name, kind, inputs in PATCH:
+    for name, kind, inputs, _ in PATCH:
         if kind == "dff":
             continue
         new[name] = FUNCTIONS[kind]({pin: resolve(net) for pin, net in inputs.items()}) & MASK
 
     # Rewired pins: re-evaluate the frozen cones with the new nets in place
     overrides = {}
-    for old, gate in REWIRES:
+    for old, gate in rewires(found):
         inst, pin = found[old + "@pin"]
         overrides[(inst, pin)] = new[gate]
     return new, overrides
@@ -414,8 +510,31 @@ def evaluate_with(final, simulator, net, overrides, memo):
     return memo[net]
 
 
+def downstream(netlist, insts):
+    """Registers whose data the given cells reach through combinational gates."""
+    registers = set()
+    seen = set()
+    frontier = list(insts)
+    while frontier:
+        inst = frontier.pop()
+        if inst in seen:
+            continue
+        seen.add(inst)
+        cell, pins = netlist.insts[inst]
+        library = netlist.cells[cell][0]
+        for pin, net in pins.items():
+            if library.get(pin, (None,))[0] != "output":
+                continue
+            for load, _ in netlist.loads.get(net, []):
+                if netlist.sequential(load):
+                    registers.add(load)
+                else:
+                    frontier.append(load)
+    return registers
+
+
 def check(final, synth, found):
-    """Compare every register of the register file and irq with the patched synthesis."""
+    """Compare the register file, irq, the framer and every register that a rewired pin reaches with the patched synthesis."""
     seed = seeds()
     final_sim = Simulator(final, seed)
     synth_sim = Simulator(synth, seed)
@@ -425,16 +544,22 @@ def check(final, synth, found):
     memo = {}
     failures = []
     compared = 0
+    reached = downstream(final, {inst for inst, _ in overrides})
+    for name in sorted(reached - set(synth.flops())):
+        failures.append(f"{name}, which a rewired pin reaches, is missing from the patched synthesis")
     for name, pins in sorted(synth.flops().items()):
-        if not name.startswith(REG):
+        if not (name.startswith(REG) or name.startswith(FRAMER) or name in reached):
             continue
         enable = gate_enable(synth, synth_sim, name)
         state = synth_sim.value(pins["Q"])
         expected = (synth_sim.value(pins["D"]) & enable) | (state & ~enable & MASK)
-        register = name.split("$")[0][len(REG):]
-        if register in NEW_REGISTERS.values():
-            key = {"active_last": "active", "status[6]": "drained_next", "irq_mask[6]": "mask_next"}[register]
-            got = new[key] if key in new else final_sim.value(found[key])
+        register = name.split("$")[0]
+        if register in NEXT_STATE:
+            # A new register is clocked from a leaf of its unit's clock, so it
+            # shares that clock gate's enable
+            key = NEXT_STATE[register]
+            data = new[key] if key in new else final_sim.value(found[key])
+            got = (data & enable) | (state & ~enable & MASK)
         else:
             if name not in final.insts:
                 failures.append(f"{name} is missing from the layout")
@@ -470,12 +595,13 @@ def main():
         print(f"rev2_patch: {label:22s} {len(copies[label])} copies with room: {' '.join(copies[label][:6])}")
 
     compared, failures = check(final, synth, found)
-    print(f"rev2_patch: {compared} registers of the register file compared with the patched synthesis over {PATTERNS} random patterns")
+    print(f"rev2_patch: {compared} registers of the register file and the framer, and those that a rewired pin reaches, "
+          f"compared with the patched synthesis over {PATTERNS} random patterns")
     for line in failures:
         print(f"rev2_patch: MISMATCH {line}")
 
     kinds = {}
-    for _, kind, _ in PATCH:
+    for _, kind, _, _ in PATCH:
         kinds[kind] = kinds.get(kind, 0) + 1
     print("rev2_patch: cells by kind " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
 
@@ -490,12 +616,12 @@ def main():
         lines.append(f"  {label} {{{' '.join(copies[label])}}}")
     lines.append("}")
     lines.append("set rev2_gates {")
-    for name, kind, inputs in PATCH:
+    for name, kind, inputs, group in PATCH:
         pins = " ".join(f"{pin} {net}" for pin, net in inputs.items())
-        lines.append(f"  {{{name} {kind} {{{pins}}}}}")
+        lines.append(f"  {{{name} {kind} {{{pins}}} {group}}}")
     lines.append("}")
     lines.append("set rev2_rewires {")
-    for old, gate in REWIRES:
+    for old, gate in rewires(found):
         inst, pin = found[old + "@pin"]
         lines.append(f"  {{{{{inst}}} {pin} {gate}}}")
     lines.append("}")

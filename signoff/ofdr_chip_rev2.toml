@@ -15,12 +15,13 @@ gds = "$flow/finished_rev2/ofdr_chip.gds"
 
 # Release 1.3's final database, which the change keeps but for metal
 # The spare flip-flops join the clock tree on a leaf of the STATUS
-# flip-flops' clock, so they are the only change that clock_tree may show.
+# flip-flops' clock and on one of the framer's, so they are the only change
+# that clock_tree may show.
 [frozen]
 start = "$flow/results/ihp-sg13g2/ofdr_chip/eco/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_c*_dff"]
-reason = "the change clocks three spare flip-flops (active_last, STATUS[6], IRQ_MASK[6]) from a leaf of the STATUS flip-flops' clock; they were placed with release 1.3 and tied off, so they join the tree without a cell being added or moved"
+reason = "the change clocks three spare flip-flops (active_last, STATUS[6], IRQ_MASK[6]) from a leaf of the STATUS flip-flops' clock and two (the framer's copies of the channel B enables) from a leaf of the framer's clock; they were placed with release 1.3 and tied off, so they join the tree without a cell being added or moved"
 
 # A metal-only change adds, removes, moves and resizes no cell
 [[goal]]

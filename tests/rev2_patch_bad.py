@@ -14,6 +14,10 @@ SPOILS = {
     "no_soft_reset_block": ('("quiet", "nor2", {"A": "soft_reset"', '("quiet", "nor2", {"A": "tie_low"'),
     "id_bit_kept": ('("bit0", "mux2", {"S": "addr0"', '("bit0", "mux2", {"S": "tie_low"'),
     "irq_term_dropped": ('("irq_term_n", "nand2", {"A": "drained"', '("irq_term_n", "nand2", {"A": "tie_low"'),
+    "framer_tag_ignored": ('("take_0", "nor2", {"A": "first_n", "B": "m_tag"}', '("take_0", "nor2", {"A": "first_n", "B": "tie_low"}'),
+    "framer_entries_swapped": ('("chan_b_1_delay_1", "buf", {"A": "chan_b_1"}', '("chan_b_1_delay_1", "buf", {"A": "chan_b_0"}'),
+    "framer_delay_inverted": ('("chan_b_1_delay_5", "inv", {"A": "chan_b_1_delay_4"}',
+                              '("chan_b_1_delay_5", "inv", {"A": "chan_b_1_delay_3"}'),
 }
 
 
