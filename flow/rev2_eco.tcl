@@ -267,6 +267,19 @@ foreach entry $used {
     lappend new_flops($group) $spare
   }
 }
+proc clock_gate {net} {
+  for {set step 0} {$step < 16} {incr step} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match *lgcp* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
 foreach {group pattern} {register_file u_core.u_reg_file.* framer u_core.u_out_framer.*} {
   set unit_flops($group) {}
   foreach inst [$block getInsts] {
@@ -275,6 +288,24 @@ foreach {group pattern} {register_file u_core.u_reg_file.* framer u_core.u_out_f
     }
   }
 }
+
+# The framer's copies load on m_first whatever else the framer does, so they
+# take only leaves of the framer's root gate, not those behind the clock
+# gates that synthesis made of the framer's enables, and only a reset net
+# that the reset tree drives, not the tie cell of a flip-flop without reset
+set root_flops {}
+foreach inst $unit_flops(framer) {
+  set gate [clock_gate [[$inst findITerm CLK] getNet]]
+  set reset [driver_of [[$inst findITerm RESET_B] getNet]]
+  if {[string match *u_gate_framer* $gate] && $reset ne "" && ![string match sg13g2_tie* [[$reset getMaster] getName]]} {
+    lappend root_flops $inst
+  }
+}
+if {[llength $root_flops] == 0} {
+  error "rev2: no framer flip-flop on the framer's root gate with a reset"
+}
+puts "rev2: [llength $root_flops] of [llength $unit_flops(framer)] framer flip-flops on the root gate's leaves with a reset"
+set unit_flops(framer) $root_flops
 foreach group {register_file framer} {
   set flops $new_flops($group)
   if {[llength $flops] == 0} {

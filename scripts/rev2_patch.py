@@ -47,10 +47,12 @@ REGISTER_FILE_PATCH = [
 # The framer's copy of each tag's channel B setting, taken at sample 0
 # The entries' flip-flops sit on the early, ungated clock of sweep_ctrl and
 # the copies on the framer's gated leaves, about 0.8 ns later, so each entry
-# passes five spare cells on its way to its copy to meet hold at the fast
-# corner. A nand2 or nor2 with both inputs on one net serves as an inverter,
-# and the second nand2 of entry 0 comes from the next cluster, so that the
-# hop there and back adds wire.
+# passes a chain of spare cells on its way to its copy to meet hold at the
+# fast corner. A nand2 or nor2 with both inputs on one net serves as an
+# inverter, and an and2 so as a buffer. The second nand2 of entry 0 and the
+# and2 of entry 1 come from the other cluster, and the last xor2 of each from
+# clusters further out, since every hop there and back adds wire. The last
+# rows are taken last, so that the cells above keep their clusters.
 FRAMER_PATCH = [
     ("chan_b_0_delay_1", "buf", {"A": "chan_b_0"}),
     ("chan_b_0_delay_2", "or2", {"A": "chan_b_0_delay_1", "B": "tie_low"}),
@@ -61,14 +63,17 @@ FRAMER_PATCH = [
     ("first_n", "inv", {"A": "m_first"}),
     ("take_0", "nor2", {"A": "first_n", "B": "m_tag"}),
     ("take_1", "and2", {"A": "m_first", "B": "m_tag"}),
-    ("chan_b_0_next", "mux2", {"S": "take_0", "A0": "sweep_chan_b_0", "A1": "chan_b_0_delay_5"}),
+    ("chan_b_0_next", "mux2", {"S": "take_0", "A0": "sweep_chan_b_0", "A1": "chan_b_0_delay_6"}),
     ("chan_b_1_delay_1", "buf", {"A": "chan_b_1"}),
     ("chan_b_1_delay_2", "or2", {"A": "chan_b_1_delay_1", "B": "tie_low"}),
     ("chan_b_1_delay_3", "xor2", {"A": "chan_b_1_delay_2", "B": "tie_low"}),
     ("chan_b_1_delay_4", "nor2", {"A": "chan_b_1_delay_3", "B": "chan_b_1_delay_3"}),
     ("chan_b_1_delay_5", "inv", {"A": "chan_b_1_delay_4"}),
+    ("chan_b_1_delay_6", "and2", {"A": "chan_b_1_delay_5", "B": "chan_b_1_delay_5"}),
     ("sweep_chan_b_1", "dff", {"D": "chan_b_1_next"}),
-    ("chan_b_1_next", "mux2", {"S": "take_1", "A0": "sweep_chan_b_1", "A1": "chan_b_1_delay_5"}),
+    ("chan_b_1_next", "mux2", {"S": "take_1", "A0": "sweep_chan_b_1", "A1": "chan_b_1_delay_7"}),
+    ("chan_b_0_delay_6", "xor2", {"A": "chan_b_0_delay_5", "B": "tie_low"}),
+    ("chan_b_1_delay_7", "xor2", {"A": "chan_b_1_delay_6", "B": "tie_low"}),
 ]
 
 PATCH = [row + ("register_file",) for row in REGISTER_FILE_PATCH] + [row + ("framer",) for row in FRAMER_PATCH]
@@ -335,19 +340,39 @@ def find_nets(final, simulator, synth, synth_simulator):
     return found
 
 
+def buffered_copies(netlist, net):
+    """Nets that buffers, hold delay cells and inverters make of a net, each with its polarity (1 for the net itself)."""
+    copies = {net: 1}
+    frontier = [net]
+    while frontier:
+        current = frontier.pop()
+        for inst, pin in netlist.loads.get(current, []):
+            cell, pins = netlist.insts[inst]
+            kind = re.match(r"sg13g2_(buf|dlygate4sd\d|inv)_\d+$", cell)
+            if not kind or pin != "A":
+                continue
+            output = pins.get("Y" if kind.group(1) == "inv" else "X")
+            if output and output not in copies:
+                copies[output] = -copies[current] if kind.group(1) == "inv" else copies[current]
+                frontier.append(output)
+    return copies
+
+
 def find_framer_nets(final, simulator, found):
     """Markers and entries that the framer's copies take, and the framer's pins that read an entry."""
-    value = simulator.value
     for label, name in (("m_first", "u_core.u_sweep_corrector.out_m_first"), ("m_tag", "u_core.u_sweep_corrector.out_m_tag"),
                         ("chan_b_0", "u_core.u_sweep_ctrl.chan_b_0"), ("chan_b_1", "u_core.u_sweep_ctrl.chan_b_1")):
         found[label] = final.flops()[named_flop(final, name)]["Q"]
 
     # Each pin takes the copy of its entry, or the copy's Q_N where it reads the complement
+    # The entry is known by structure, a buffer or inverter tree of its
+    # flip-flop, because random patterns cannot tell a net from one that a
+    # rare wide term gates (a near-copy of m_first, gated by a 17-bit compare
+    # of the step, passed them on a dry run and failed equivalence).
     targets = {}
     for index in (0, 1):
-        function = value(found[f"chan_b_{index}"])
-        targets[function] = f"sweep_chan_b_{index}"
-        targets[~function & MASK] = f"sweep_chan_b_{index}_n"
+        for net, polarity in buffered_copies(final, found[f"chan_b_{index}"]).items():
+            targets[net] = f"sweep_chan_b_{index}" + ("" if polarity > 0 else "_n")
 
     # Walk back from every framer register to the first nets that carry an entry
     pins = []
@@ -359,8 +384,8 @@ def find_framer_nets(final, simulator, found):
             continue
         seen.add((inst, pin))
         net = final.insts[inst][1][pin]
-        if value(net) in targets:
-            pins.append((inst, pin, net, targets[value(net)]))
+        if net in targets:
+            pins.append((inst, pin, net, targets[net]))
             continue
         source = final.driver.get(net)
         if source is None or final.sequential(source[0]) or depth >= 16:
@@ -391,7 +416,9 @@ def rewires(found):
 # the copy nearest each spare cell with room under the fanout limit, so that
 # a new load lands on a leaf near the change and not on a long trunk (on the
 # soft reset's own flip-flop output, one load took 0.21 ns from the
-# estimator's address paths at the slow corner, run rev2_dev).
+# estimator's address paths at the slow corner, run rev2_dev). The framer's
+# inputs take only the buffer trees of their flip-flops, as their pins do.
+FRAMER_INPUTS = ("m_first", "m_tag", "chan_b_0", "chan_b_1")
 CHOICE_LABELS = ("active", "active_n", "addr0", "addr2", "addr2_n", "addr3", "bist_busy", "ctrl_clear_n",
                  "mask_write", "soft_reset", "status_write", "m_first", "m_tag", "chan_b_0", "chan_b_1")
 FANOUT_LIMIT = 8
@@ -408,8 +435,12 @@ def choices(final, simulator, found):
     for label in CHOICE_LABELS:
         if label not in uses:
             continue
-        function = simulator.value(found[label])
-        candidates = {found[label]} | {net for net in nets if simulator.value(net) == function}
+        if label in FRAMER_INPUTS:
+            copies = buffered_copies(final, found[label])
+            candidates = {net for net, polarity in copies.items() if polarity > 0}
+        else:
+            function = simulator.value(found[label])
+            candidates = {found[label]} | {net for net in nets if simulator.value(net) == function}
         usable = []
         for net in candidates:
             loads = final.loads.get(net, [])
@@ -477,10 +508,16 @@ def patched_values(final, simulator, found, synth):
         if net in new:
             return new[net]
         return simulator.value(found[net])
-    for name, kind, inputs, _ in PATCH:
-        if kind == "dff":
-            continue
-        new[name] = FUNCTIONS[kind]({pin: resolve(net) for pin, net in inputs.items()}) & MASK
+    # Evaluate each gate once its new inputs are known
+    names = {name for name, _, _, _ in PATCH}
+    pending = [row for row in PATCH if row[1] != "dff"]
+    while pending:
+        ready = [row for row in pending if all(net not in names or net in new for net in row[2].values())]
+        if not ready:
+            sys.exit("rev2_patch: FAIL, the patch's gates form a loop without a flip-flop")
+        for name, kind, inputs, _ in ready:
+            new[name] = FUNCTIONS[kind]({pin: resolve(net) for pin, net in inputs.items()}) & MASK
+        pending = [row for row in pending if row not in ready]
 
     # Rewired pins: re-evaluate the frozen cones with the new nets in place
     overrides = {}
