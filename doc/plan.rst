@@ -614,8 +614,11 @@ qualifier that every bit shares) and a partial OR of ``STATUS`` and
 ``IRQ_MASK`` at ``irq``'s D pin. For the framer it takes the sample markers
 at the corrector's output and the two channel B enables from their
 flip-flops, and finds the framer's pins that read an enable by walking back
-from the framer's registers to the first net that carries an enable or its
-complement. Such a pin moves to the copy's Q or Q_N. The script then compares
+from the framer's registers to the first net of the enable's tree of
+buffers, delay cells and inverters. Such a pin moves to the copy's Q or Q_N.
+The framer's inputs are taken from those trees too, not from nets of equal
+function over the random patterns, which cannot tell a net from one that a
+rare wide term gates. The script then compares
 the next state of every register of the register file and the framer, and of
 every register that a moved pin reaches, with the patch applied, against the
 patched synthesis over 4,096 patterns, and fails on any difference
@@ -672,6 +675,40 @@ Range is the distance of the cluster's tie cell from the centre of the
 of ``irq``'s D pin at an input of its last gate, ahead of any hold cell, and
 the term stays inside the two-cycle ``irq`` path, whose proof is run again on
 the patched RTL (``make rev2-irq-proof``).
+
+The framer's copies take 20 cells from four clusters. Each copy is a
+flip-flop whose ``mux2`` loads the entry when ``m_first`` comes with the
+copy's tag. The entries' flip-flops in ``sweep_ctrl`` sit on the ungated
+trunk, whose leaves they reach about 0.8 ns before the copies' leaves of the
+framer's root gate, so each entry passes a chain of spare cells on its way to
+its copy to meet hold at the fast corner. A ``nand2`` or ``nor2`` with both
+inputs on one net serves in a chain as an inverter, and an ``and2`` as a
+buffer. Dry runs of the stage on release 1.3's routed flow database sized the
+chains and fixed the choice of the copies' clock, reset and inputs
+(runs/rev2_framer_dry.rst).
+
+.. table:: Spare cells of the framer's copies, by cluster
+
+   ===============  ======  =======================================================
+   Cluster          Range   Cells and their functions
+   ===============  ======  =======================================================
+   ``spare_c6_r2``  21 um   ``sdfrbp_1`` copy of entry 0 and its ``mux2``, ``inv`` and
+                            ``nor2`` load of tag 0, ``and2`` load of tag 1, ``buf``,
+                            ``or2``, ``xor2`` and ``nand2`` of entry 0's chain
+   ``spare_c7_r2``  131 um  ``sdfrbp_1`` copy of entry 1 and its ``mux2``, ``nand2`` of
+                            entry 0's chain, ``buf``, ``or2``, ``xor2``, ``nor2``,
+                            ``inv`` and ``and2`` of entry 1's chain
+   ``spare_c6_r3``  141 um  ``xor2``, last of entry 0's chain
+   ``spare_c6_r1``  145 um  ``xor2``, last of entry 1's chain
+   ===============  ======  =======================================================
+
+Range is the distance of the cluster's tie cell from the framer's
+``chan_b_on`` flip-flop at (1352.4, 750.3) um. The copies take their clock,
+reset and scan enable from the nearest framer flip-flops on a leaf of the
+framer's root gate with a reset from the reset tree, and go into the scan
+chain between ``frame_pending`` and ``pair_valid``. The framer's pins that
+read an entry (``nand2b`` and ``a21oi`` inputs of its channel B choice) move
+to the copy of entry 1 and the Q_N of the copy of entry 0.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
