@@ -679,9 +679,10 @@ the patched RTL (``make rev2-irq-proof``).
 The framer's copies take 20 cells from four clusters. Each copy is a
 flip-flop whose ``mux2`` loads the entry when ``m_first`` comes with the
 copy's tag. The entries' flip-flops in ``sweep_ctrl`` sit on the ungated
-trunk, whose leaves they reach about 0.8 ns before the copies' leaves of the
-framer's root gate, so each entry passes a chain of spare cells on its way to
-its copy to meet hold at the fast corner. A ``nand2`` or ``nor2`` with both
+trunk. On release 1.3's routed flow database their clock came 0.8 ns before
+that of the copies' leaves of the framer's root gate, so each entry passes a
+chain of spare cells on its way to its copy to meet hold at the fast
+corner. A ``nand2`` or ``nor2`` with both
 inputs on one net serves in a chain as an inverter, and an ``and2`` as a
 buffer. Dry runs of the stage on release 1.3's routed flow database sized the
 chains and fixed the choice of the copies' clock, reset and inputs
@@ -714,22 +715,25 @@ Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/rev2_paths.tcl`` times the worst path through each used spare's
-output on the final read's extraction (run ``rev2_kept``). The worst setup
+output on the final read's extraction (run ``make_r16``). The worst setup
 path runs from the output framer's write pointer through ``active`` and the
-fall term to ``STATUS[6]``. The worst hold paths are the scan hops between
-the new flip-flops, which share a clock leaf, and in ``shift`` the address
-path into ``IRQ_MASK[6]``.
+fall term to ``STATUS[6]``. The worst hold paths run from the corrector's
+``out_m_tag`` through the framer's load terms into the copy of entry 0, in
+every mode. The entries' own paths through their chains keep +0.768 and
++0.817 ns at the fast corner, since on the repaired database the entries'
+flip-flops see their clock 0.51 ns later than on the flow database on which
+the chains were sized (runs/rev2_framer_dry.rst).
 
 .. table:: Worst paths through the spare cells
 
    ======  ========  ===============  ==============
    Corner  Mode      Setup (ns)       Hold (ns)
    ======  ========  ===============  ==============
-   slow    func      +2.228           +0.655
-   typ     func      +5.218           +0.370
-   fast    func      +6.913           +0.213
-   slow    shift     +32.228          +0.655
-   fast    shift     +36.913          +0.193
+   slow    func      +2.182           +0.421
+   typ     func      +5.193           +0.189
+   fast    func      +6.899           +0.099
+   slow    shift     +32.182          +0.421
+   fast    shift     +36.899          +0.099
    ======  ========  ===============  ==============
 
 One load on the soft reset's own flip-flop output, in the first version of

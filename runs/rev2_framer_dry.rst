@@ -61,6 +61,11 @@ The longer chains of run ``rev2_dry7`` hop to two further clusters
 (``spare_c6_r3``, ``spare_c6_r1``), whose wire adds delay. Its worst hold
 paths at the copies now start at the corrector's ``out_m_tag``, not at the
 entries. The final read of that run lists no miss at any pin of a spare cell.
-The rounds' repair, which the dry runs lack, does not touch the clock tree,
-so the same margins are expected on the repaired database; run ``make_r16``
-reads them there.
+
+On the repaired database of run ``make_r16`` the entries' flip-flops see
+their clock at 1.478 ns at the fast corner, 0.51 ns later than on the flow
+database, and the copies at 1.845 ns. The chains therefore leave +0.768 and
++0.817 ns of hold there, and the worst hold path at the copies is the
+``out_m_tag`` path, +0.099 ns. Chains of one or two cells would have met hold
+on the repaired database, but the stage was not changed after the dry runs.
+Why the entries' clock arrives later after the repair rounds was not traced.
