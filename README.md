@@ -8,32 +8,40 @@ optical-frequency grid with Farrow interpolators. Resampled pairs leave on a
 16-bit bus with a forwarded clock. The chip is built flat in IHP SG13G2 with
 79 pads and seven SRAM macros, on a die of 2,240 x 2,840 um.
 
-**Sign-off: SIGNOFF PASS. Release 1.4 (layout revision 2): design and flow
-of commit 9b75772.** Run `make_r15` (runs/make_r15.rst) is `make signoff`
-from a clean checkout of commit 9b75772 with an empty `HOME`, on 8 threads,
-run once from start to end. It rebuilt release 1.3 byte for byte and
-printed `SIGNOFF PASS ofdr_chip: 28 passed; not applicable: lock, frozen,
-rebuilt, levels, faults, record`, then applied the change of layout
-revision 2 to that database and printed `SIGNOFF PASS ofdr_chip_rev2: 29 passed; not applicable: lock, rebuilt, levels, faults, record`. Every one of the project's
-own scripts passed on both databases. In the same clone, `signoff run
-signoff/ofdr_chip_rev2.toml --release` printed `SIGNOFF PASS ofdr_chip_rev2: 30 passed; not applicable: lock, rebuilt, levels, faults` (record 20 of 20).
+**Sign-off: release 1.5 (layout revision 2), design and flow of commit
+4a21352, SIGNOFF PASS of `ofdr_chip_rev2`; the sign-off of `ofdr_chip` in
+the same run is still running.** Run `make_r16` (runs/make_r16.rst) rebuilt
+release 1.3 in a clean clone of commit 40dde33 with an empty `HOME`, on 8
+threads, with the stages of `make signoff` (`make gds`, `make eco`, `make
+finish-gds`). Its `6_final.v` equals runs `make_r13d` and `make_r15` byte
+for byte (SHA-256 e3d51303...). The clone was then moved to commit 4a21352,
+which changes none of those stages' inputs, and ran `make rev2` and
+`scripts/signoff_all.py` for each level, one level at a time:
+`SIGNOFF PASS ofdr_chip_rev2: 29 passed; not applicable: lock, rebuilt,
+levels, faults, record`, and every one of the project's own scripts passed
+on the revision 2 database. The release bars of release 1.5 were not run.
 
-Release 1.4 adds the sticky bit `STATUS.drained` with its mask bit and the
-ID 0x0FD20002 to the frozen release 1.3, as a metal-only change made with
-release 1.3's spare cells (doc/plan.rst, Layout revision 2). The RTL, model
-and testbench changes are patches under `eco/`, and the change is the flow
-stage `flow/rev2_eco.tcl` on release 1.3's final database. `[frozen]` keeps
-the base layers, the ports, pins and outline and the clock tree but for the
-three spare flip-flops; no cell is added, removed, moved or resized, 19 of
-the 1,430 spare cells are used and 118 nets rerouted. Commit 9b75772's
-files of the change equal those of commit a291ac9, where the change was
-made; the commits between add records, the CI step of the revision 2 bench
-and the turn-taking of the two sign-off runs.
+Release 1.5 keeps release 1.4's sticky bit `STATUS.drained`, its mask bit
+and the ID 0x0FD20002, and adds to the same metal-only change the output
+framer's copies of the channel B enables, taken when a sweep's sample 0
+reaches the resampling generator (doc/units/framer.rst, Channel B). Word 1
+of every pair then follows the `chan_b_en` that its sweep was accepted with.
+Releases 1.3 and 1.4 read the enable from `sweep_ctrl`'s configuration entry
+when a sweep's first pair arrived, so a sweep whose first instant came 44 or
+more samples after its sample 0 (at `TAPS` = 4) could take the setting of
+the sweep after next. Release 1.5 replaces release 1.4, which was not
+fabricated, and keeps its ID. The RTL, model and testbench changes are
+patches under `eco/`, and the change is the flow stage `flow/rev2_eco.tcl`
+on release 1.3's final database (doc/plan.rst, Layout revision 2).
+`[frozen]` keeps the base layers, the ports, pins and outline and the clock
+tree but for the five spare flip-flops; no cell is added, removed, moved or
+resized, and 39 of the 1,430 spare cells are used.
 
 Release 1.3, the base of revision 2, is the design and flow of commit
 327a2d7, signed off by run `make_r13d` (runs/make_r13d.rst) with its release
-bars (`SIGNOFF PASS ofdr_chip: 29 passed`, record 20 of 20), and signed off
-again, unchanged, in run `make_r15`.
+bars (`SIGNOFF PASS ofdr_chip: 29 passed`, record 20 of 20), and rebuilt
+byte for byte and signed off again, unchanged, in runs `make_r15` and
+`make_r16`.
 
 Release 1.3 adds spare cells, decaps and a check of the grid's current
 density to the layout of release 1.2 (doc/plan.rst, Spare cells, decoupling
@@ -55,7 +63,8 @@ TAPEOUT_FLOW=0` builds that of release 1.2.
 | 1.3 first candidate | commit 2137500 (decaps before detailed routing, no final read) | `make_r13c` | SIGNOFF FAIL, 27 passed; electrical: three SRAM pins at the slow corner | spare cells, locked decaps, grid current check |
 | 1.3 | commit 327a2d7, in the main line's history through merge 70c2fe8, which changes no file; the main line's flow files equal its own | `make_r13d` | SIGNOFF PASS, 28 passed; release bars 29 passed | spare cells, decaps after the repair rounds, final read with extra iterations, corner-scaled layer values |
 | 1.4 candidate (layout revision 2) | frozen design 327a2d7; change of commit a291ac9 | `rev2_kept` on run `make_r13d`'s kept database; clean run `make_r14` | `ofdr_chip_rev2`: SIGNOFF PASS, 30 passed, on the kept database only; clean run `make_r14`: `ofdr_chip` PASS, `ofdr_chip_rev2` killed out of memory after 14 checks passed, not released | `STATUS.drained`, `IRQ_MASK[6]`, ID 0x0FD20002, made in metal with 19 spare cells |
-| 1.4 (layout revision 2) | commit 9b75772: frozen design and flow of 327a2d7 with the change made in commit a291ac9 | `make_r15` | `ofdr_chip` SIGNOFF PASS, 28 passed; `ofdr_chip_rev2` SIGNOFF PASS, 29 passed; release bars of `ofdr_chip_rev2` 30 passed | `STATUS.drained`, `IRQ_MASK[6]`, ID 0x0FD20002, made in metal with 19 spare cells |
+| 1.4 (layout revision 2) | commit 9b75772: frozen design and flow of 327a2d7 with the change made in commit a291ac9 | `make_r15` | `ofdr_chip` SIGNOFF PASS, 28 passed; `ofdr_chip_rev2` SIGNOFF PASS, 29 passed; release bars of `ofdr_chip_rev2` 30 passed | `STATUS.drained`, `IRQ_MASK[6]`, ID 0x0FD20002, made in metal with 19 spare cells; replaced by release 1.5, not fabricated |
+| 1.5 (layout revision 2) | commit 4a21352: frozen design and flow of 327a2d7 with the change of release 1.4 and the framer's copies | `make_r16` | `ofdr_chip_rev2` SIGNOFF PASS, 29 passed; `ofdr_chip` running; release bars not run | release 1.4's change and the framer's copies of the channel B enables, in metal with 39 spare cells |
 
 The records of each release follow its design commit on the main line.
 `make signoff` on a later commit builds the layout of release 1.3 and its
@@ -103,20 +112,21 @@ that layout revision 2 (release 1.4) changes.
 | Hand-off views | written and read back | 12 views (291 MB) written by `make handoff` from run `make_r13d`'s database and read back by `make check-views` (PASS): GDS, LEF, netlist without the decaps, Liberty and SPEF at slow, typical and fast, three SDC; `out_clk` arcs of the inverted edges only. Liberty models within 0.045 ns of flat timing at every port but `rst_n`, without the derates, which the models leave out (run `model_compare_r13d`) | `make handoff`, `make check-views`, `make compare-models` | met |
 | Planned size | first synthesis at TAPS = 3, about 47,400 logic cells (first estimate about 32,000) | 47,375 logic cells after synthesis (doc/plan.rst, Sizing) | synthesis | met |
 
-Layout revision 2 (release 1.4), from run `make_r15`'s sign-off of
+Layout revision 2 (release 1.5), from run `make_r16`'s sign-off of
 `ofdr_chip_rev2` and the project's scripts on its database; every target
 not listed here reads as in release 1.3.
 
 | Target | Limit | Measured on revision 2 | Run or script | State |
 | --- | --- | --- | --- | --- |
-| Metal-only change | base layers, ports, pins, outline and clock tree kept but for the spare flip-flops; no cell added, removed, moved or resized | `[frozen]` 7 of 7 items; cells added, removed, resized, moved 0; 19 of 1,430 spare cells used; 118 nets rerouted | sign-off frozen, goals | met |
-| Testbench on the patched RTL and both netlists | 12 runs pass | 16 of 16 bench items; gatesim 24 of 24 | sign-off bench and gatesim | met |
+| Metal-only change | base layers, ports, pins, outline and clock tree kept but for the spare flip-flops; no cell added, removed, moved or resized | `[frozen]` 7 of 7 items; cells added, removed, resized, moved 0; 39 of 1,430 spare cells used; 158 nets rerouted | sign-off frozen, goals | met |
+| Testbench on the patched RTL and both netlists | 12 runs pass | 16 of 16 bench items; gatesim 24 of 24; the `meeting` run's channel B check fails on release 1.4's RTL with 20 errors (word 1 of two late sweeps) | sign-off bench and gatesim | met |
+| Framer unit tests | all pass | 12 of 12 on the patched RTL and model; the rewritten-entry test fails on the old framer | `make rev2-unit` | met |
 | Coverage and mutants | 90%; 26 of 30, 14 of 20 in control | 99.5% of lines, 99.0% of branches; 26 of 30, 14 of 20, exactly at the bars | sign-off coverage, mutants | met |
-| Setup in every mode | no negative slack | +0.578 ns at slow, +0.394 ns at typical, worst +0.262 ns at fast (func and bist; release 1.3: +0.594, +0.394 and +0.262 ns) | sign-off slack | met |
-| Hold in every mode | no negative slack | worst +0.027 ns (func, bist and shift, fast; release 1.3: +0.027 ns); shift hold at slow +0.193 ns | sign-off slack | met |
-| Port registers, clock pin slew | as release 1.3 | 1.166 ns in shift; clock pin slew 57.6 ps (release 1.3: 53.3 ps), at a used spare flip-flop; 21 of 21 items | sign-off clocks | met |
-| Static IR drop, power | 1.6% at full load | VDD 4.93 mV (0.411%) at full load (120.66 mW) | sign-off ir, power | met |
-| Own scripts | all pass | scan shift through 8 chains of 672 to 675 flops; BIST on the final netlist; four-state; idle 4.8% and partial 53.4% of full load; gating 95.0% of 5,491; IR map; pad map; floorplan check; grid current; decap amount | `make signoff` | met |
+| Setup in every mode | no negative slack | +0.555 ns at slow, +0.394 ns at typical, worst +0.262 ns at fast (func and bist; release 1.4: +0.578, +0.394 and +0.262 ns) | sign-off slack | met |
+| Hold in every mode | no negative slack | worst +0.027 ns (func, bist and shift, fast); shift hold at slow +0.193 ns; through the spare cells +0.099 ns at fast | sign-off slack; `flow/rev2_paths.tcl` | met |
+| Port registers, clock pin slew | as release 1.3 | 1.167 ns in shift; clock pin slew 57.2 ps (release 1.3: 53.3 ps); 21 of 21 items | sign-off clocks | met |
+| Static IR drop, power | 1.6% at full load | VDD 4.93 mV (0.411%) at full load (120.67 mW) | sign-off ir, power | met |
+| Own scripts | all pass | scan shift through 8 chains of 672 to 675 flops (5,386 in all); BIST on the final netlist; four-state; idle 4.8% and partial 53.4% of full load; gating 95.1% of 5,491; IR map (VDD 0.29%, VSS 0.23%); pad map; floorplan check; grid current (worst part 48.9%); decap amount (93,284, all locked) | `scripts/signoff_all.py` | met |
 | `irq` over `STATUS[6:0]` two-cycle path | proved | proved (`make rev2-irq-proof`, run `rev2_irq_proof`) | `make rev2-irq-proof` | met |
 
 The IR map at full load is `runs/ir_map.png`, the pad map `runs/pad_map.png`
@@ -126,22 +136,49 @@ doc/integration.rst.
 
 ## Open items
 
-Nothing is open at sign-off of release 1.3 or of release 1.4;
-`signoff/pending` is empty. A clean `make signoff` takes 7 h 8 min on
-8 threads before the release bars (run `make_r15`), since the two levels'
+Nothing is open at sign-off of release 1.5's layout revision 2 or of
+release 1.3. `signoff/pending` is empty. A clean `make signoff` took 7 h 8 min
+on 8 threads before the release bars (run `make_r15`), since the two levels'
 sign-off runs must take turns on a 47 GB machine (run `make_r14`).
 These weaknesses stand:
 
-- Layout revision 2: the nets that the change reads are found by function
-  in random simulation of the frozen netlist and checked against the patched
-  synthesis over 4,096 patterns; sign-off's equivalence check is what proves
-  them. The detailed router's first pass reads the whole die and moved 71
-  nets beyond the 47 whose pins changed (118 rerouted), and the three new
-  flip-flops lengthen one chain to 675 flops against 672 (runs `rev2_kept`
-  and `make_r15`).
-- Setup at the slow corner on revision 2 is +0.578 ns against release 1.3's
-  +0.594 ns, and the clock pin slew 57.6 against 53.3 ps, from the three
-  flip-flops on one leaf (runs `rev2_kept` and `make_r15`).
+- Layout revision 2: the register file's nets that the change reads are
+  found by function in random simulation of the frozen netlist and checked
+  against the patched synthesis over 4,096 patterns; sign-off's equivalence
+  check is what proves them. Random patterns cannot tell a net from one that
+  a rare wide term gates: a dry run took such a near-copy of `m_first`,
+  which failed equivalence (runs/rev2_framer_dry.rst). The framer's inputs
+  and pins are therefore found in the buffer trees of their flip-flops.
+- The detailed router's first pass rerouted 75 nets beyond the 83 whose
+  pins changed (158 in all). Setup at the slow corner is +0.555 ns against
+  release 1.4's +0.578 ns, on the soft reset's path into the estimator's
+  `hist_b_addr`, whose wires the change does not touch by name; the cause
+  of the 0.023 ns was not traced (run `make_r16`).
+- The framer's copies meet hold through chains of six and seven spare cells
+  on the entries, sized on release 1.3's routed flow database, where the
+  entries' clock came 0.8 ns before the copies'. On the repaired database it
+  comes only 0.37 ns before, so the chains leave +0.768 and +0.817 ns, and
+  one or two cells each would have done. The cause of the later clock after
+  the repair rounds was not traced. The worst hold path through the spares
+  is +0.099 ns at the fast corner, from `out_m_tag` (run `make_r16`).
+- In a clone that already holds the release 1.3 database, `make signoff`
+  starts the flow afresh after a change of `flow/rev2.mk` or
+  `flow/rev2_eco.tcl`, because the flow's settings stamp counts every script
+  under `flow/` but the listed post-route ones. Run `make rev2` and
+  `scripts/signoff_all.py` there instead, as run `make_r16` did.
+- The bench's channel B check (run `meeting`) reaches the late first
+  instant by 9 and 10 edges, takes the instants from the model, and covers
+  only the `meeting` run. It does not reach a write served between the
+  decisions of the next two sweeps, a late sweep whose sweep after next has
+  no pairs, a soft reset or BIST between the sweeps, or `TAPS` = 4.
+- Of the framer's unit tests only the test with rewritten entries can tell
+  a copy from the entry itself, and it runs in the free-running build only.
+  A soft reset between a sweep's `m_first` and its first pair is not driven.
+- The model self-tests of the CORDIC and the interpolator still assert the
+  old accuracy figures (2 LSB, 0.6 LSB) on the inputs they draw, and pass
+  (runs/accuracy_search.rst). They belong to the frozen release 1.3.
+- Release 1.5 keeps release 1.4's ID 0x0FD20002, since release 1.4 was
+  not fabricated.
 - Round `slow_func` of the repair rounds spends about 52 of its 66 min in
   hold repair, whose last 200 of 310 iterations sit on `out_data[12]`, an
   output port that the command does not repair and the round's delay-cell
@@ -254,7 +291,7 @@ where `python3` is the interpreter that `$PYTHON` names (default `python3`).
 | `make compare-models` | each corner's Liberty model timed in a one-instance wrapper against the flat netlist and SPEF, port by port (within 0.05 ns, without the derates) |
 | `signoff run signoff/ofdr_chip.toml -D flow=build/flow --release` | the release bars on the database of `make signoff` |
 | `make irq-proof` | the formal proof that `irq` holds every level for two cycles |
-| `make rev2-copy`, `make rev2-bench`, `make rev2-irq-proof` | layout revision 2: the patched copy of the RTL, model and testbench in `build/rev2`, its bench through `signoff`, and the `irq` proof on its register file |
+| `make rev2-copy`, `make rev2-bench`, `make rev2-unit`, `make rev2-irq-proof` | layout revision 2: the patched copy of the RTL, model, testbench and framer unit tests in `build/rev2`, its bench through `signoff`, the framer's unit tests, and the `irq` proof on its register file |
 | `make rev2-synth`, `make rev2` | the patched copy's synthesis by the frozen script, and the metal-only change on release 1.3's final database through the sealed and filled GDS (`build/flow/finished_rev2`) |
 | `make rev2-kept KEPT=FOLDER` | only the change, from a kept release 1.3 build's eco results folder |
 | `make rev2-signoff`, `make rev2-handoff` | sign-off of `ofdr_chip_rev2` with the own scripts, and the hand-off views of revision 2 |
