@@ -254,6 +254,7 @@ These weaknesses stand:
 | `tb/` | top-level testbench, the generator of its vectors, and the netlist benches for scan and BIST |
 | `tests/cases/` | vectors written by `tb/gen_cases.py` |
 | `tests/unit/` | unit testbenches against the unit models |
+| `eco/` | patches of layout revision 2 to the RTL, model, testbench, design description and framer unit tests, which `make rev2-copy` applies to a copy |
 | `constraints/` | SDC for `func`, `bist`, `shift` and scan capture |
 | `flow/` | OpenROAD-flow-scripts settings, Tcl hooks, the floorplan script and the ECO rounds; `flow/trials/` holds trials that `make signoff` does not run |
 | `scripts/` | the project's own checks, pictures and the sign-off runner |
