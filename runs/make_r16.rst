@@ -149,4 +149,15 @@ full load, gating 95.1% of 5,491 flip-flops, the IR map (VDD 0.29%, VSS
 within their limits, worst part 48.9%, 10 unchecked) and the decap amount
 (93,284, all locked, 3.45 nF).
 
+Hand-off views
+--------------
+
+In the same clone, ``make rev2-handoff NUM_CORES=4`` (19:28 to 19:37,
+beside the sign-off of ``ofdr_chip``) wrote the 12 views of revision 2
+(291 MB) to ``build/flow/handoff_rev2`` and read them back::
+
+   check_views: PASS, 12 views read back
+   compare_models: slow: 59 ports timed in both sessions (67 signal pins in the model), 0 over 0.050 ns; largest difference +0.0445 ns (out_data[7] hold: flat +8.641 ns, model +8.686 ns)
+   compare_models: PASS, models within 0.050 ns of flat timing at slow, typ, fast
+
 @@OFDR_CHIP@@

@@ -128,6 +128,7 @@ not listed here reads as in release 1.3.
 | Static IR drop, power | 1.6% at full load | VDD 4.93 mV (0.411%) at full load (120.67 mW) | sign-off ir, power | met |
 | Own scripts | all pass | scan shift through 8 chains of 672 to 675 flops (5,386 in all); BIST on the final netlist; four-state; idle 4.8% and partial 53.4% of full load; gating 95.1% of 5,491; IR map (VDD 0.29%, VSS 0.23%); pad map; floorplan check; grid current (worst part 48.9%); decap amount (93,284, all locked) | `scripts/signoff_all.py` | met |
 | `irq` over `STATUS[6:0]` two-cycle path | proved | proved (`make rev2-irq-proof`, run `rev2_irq_proof`) | `make rev2-irq-proof` | met |
+| Hand-off views | written and read back | 12 views (291 MB) of revision 2 read back (`check_views` PASS); Liberty models within 0.0445 ns of flat timing at every port but `rst_n` | `make rev2-handoff` | met |
 
 The IR map at full load is `runs/ir_map.png`, the pad map `runs/pad_map.png`
 and the workload power table `runs/power_workloads.rst`, all from run
