@@ -34,7 +34,8 @@ Stages
    revision 2: final read, report, GDS, seal   18:13     18:23     10 min
    sign-off of ``ofdr_chip_rev2``              18:24     19:09     45 min
    own scripts of ``ofdr_chip_rev2``           19:09     19:25     16 min
-   sign-off of ``ofdr_chip``                   19:25     running
+   sign-off of ``ofdr_chip``                   19:25     20:15     49 min
+   own scripts of ``ofdr_chip``                20:15     running
    ==========================================  ========  ========  ===========
 
 Round ``slow_func`` took 64 min with its extraction (15:17 to 16:21), against 66 min in run ``make_r15``.
@@ -160,4 +161,14 @@ beside the sign-off of ``ofdr_chip``) wrote the 12 views of revision 2
    compare_models: slow: 59 ports timed in both sessions (67 signal pins in the model), 0 over 0.050 ns; largest difference +0.0445 ns (out_data[7] hold: flat +8.641 ns, model +8.686 ns)
    compare_models: PASS, models within 0.050 ns of flat timing at slow, typ, fast
 
-@@OFDR_CHIP@@
+Sign-off of ``ofdr_chip``
+-------------------------
+
+Release 1.3 passed its sign-off again on the rebuilt database, with the
+figures of run ``make_r15`` (setup +0.594, +0.394 and +0.262 ns, hold
++0.124, +0.121 and +0.027 ns, shift hold at slow +0.193 ns, clock pin slew
+53.3 ps, 2,464,016 um of wire, 378,318 vias, VDD drop 0.411%, 120.63 mW)::
+
+   SIGNOFF PASS ofdr_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+@@OFDR_SCRIPTS@@

@@ -9,8 +9,7 @@ optical-frequency grid with Farrow interpolators. Resampled pairs leave on a
 79 pads and seven SRAM macros, on a die of 2,240 x 2,840 um.
 
 **Sign-off: release 1.5 (layout revision 2), design and flow of commit
-4a21352, SIGNOFF PASS of `ofdr_chip_rev2`; the sign-off of `ofdr_chip` in
-the same run is still running.** Run `make_r16` (runs/make_r16.rst) rebuilt
+4a21352, SIGNOFF PASS at both levels.** Run `make_r16` (runs/make_r16.rst) rebuilt
 release 1.3 in a clean clone of commit 40dde33 with an empty `HOME`, on 8
 threads, with the stages of `make signoff` (`make gds`, `make eco`, `make
 finish-gds`). Its `6_final.v` equals runs `make_r13d` and `make_r15` byte
@@ -18,8 +17,10 @@ for byte (SHA-256 e3d51303...). The clone was then moved to commit 4a21352,
 which changes none of those stages' inputs, and ran `make rev2` and
 `scripts/signoff_all.py` for each level, one level at a time:
 `SIGNOFF PASS ofdr_chip_rev2: 29 passed; not applicable: lock, rebuilt,
-levels, faults, record`, and every one of the project's own scripts passed
-on the revision 2 database. The release bars of release 1.5 were not run.
+levels, faults, record` and `SIGNOFF PASS ofdr_chip: 28 passed; not
+applicable: lock, frozen, rebuilt, levels, faults, record`. Every one of the
+project's own scripts passed on the revision 2 database; those of release
+1.3 were still running when this was written. The release bars of release 1.5 were not run.
 
 Release 1.5 keeps release 1.4's sticky bit `STATUS.drained`, its mask bit
 and the ID 0x0FD20002, and adds to the same metal-only change the output
@@ -64,7 +65,7 @@ TAPEOUT_FLOW=0` builds that of release 1.2.
 | 1.3 | commit 327a2d7, in the main line's history through merge 70c2fe8, which changes no file; the main line's flow files equal its own | `make_r13d` | SIGNOFF PASS, 28 passed; release bars 29 passed | spare cells, decaps after the repair rounds, final read with extra iterations, corner-scaled layer values |
 | 1.4 candidate (layout revision 2) | frozen design 327a2d7; change of commit a291ac9 | `rev2_kept` on run `make_r13d`'s kept database; clean run `make_r14` | `ofdr_chip_rev2`: SIGNOFF PASS, 30 passed, on the kept database only; clean run `make_r14`: `ofdr_chip` PASS, `ofdr_chip_rev2` killed out of memory after 14 checks passed, not released | `STATUS.drained`, `IRQ_MASK[6]`, ID 0x0FD20002, made in metal with 19 spare cells |
 | 1.4 (layout revision 2) | commit 9b75772: frozen design and flow of 327a2d7 with the change made in commit a291ac9 | `make_r15` | `ofdr_chip` SIGNOFF PASS, 28 passed; `ofdr_chip_rev2` SIGNOFF PASS, 29 passed; release bars of `ofdr_chip_rev2` 30 passed | `STATUS.drained`, `IRQ_MASK[6]`, ID 0x0FD20002, made in metal with 19 spare cells; replaced by release 1.5, not fabricated |
-| 1.5 (layout revision 2) | commit 4a21352: frozen design and flow of 327a2d7 with the change of release 1.4 and the framer's copies | `make_r16` | `ofdr_chip_rev2` SIGNOFF PASS, 29 passed; `ofdr_chip` running; release bars not run | release 1.4's change and the framer's copies of the channel B enables, in metal with 39 spare cells |
+| 1.5 (layout revision 2) | commit 4a21352: frozen design and flow of 327a2d7 with the change of release 1.4 and the framer's copies | `make_r16` | `ofdr_chip_rev2` SIGNOFF PASS, 29 passed; `ofdr_chip` SIGNOFF PASS, 28 passed; release bars not run | release 1.4's change and the framer's copies of the channel B enables, in metal with 39 spare cells |
 
 The records of each release follow its design commit on the main line.
 `make signoff` on a later commit builds the layout of release 1.3 and its
