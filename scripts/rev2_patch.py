@@ -46,9 +46,9 @@ REGISTER_FILE_PATCH = [
 
 # The framer's copy of each tag's channel B setting, taken at sample 0
 # The entries' flip-flops sit on the early, ungated clock of sweep_ctrl and
-# the copies on the framer's gated leaves, about 0.8 ns later, so each entry
-# passes a chain of spare cells on its way to its copy to meet hold at the
-# fast corner. A nand2 or nor2 with both inputs on one net serves as an
+# the copies on the framer's gated leaves, 0.8 ns later on the routed flow
+# database and 0.37 ns after the repair rounds, so each entry passes a chain
+# of spare cells on its way to its copy to meet hold at the fast corner. A nand2 or nor2 with both inputs on one net serves as an
 # inverter, and an and2 so as a buffer. The second nand2 of entry 0 and the
 # and2 of entry 1 come from the other cluster, and the last xor2 of each from
 # clusters further out, since every hop there and back adds wire. The last

@@ -33,7 +33,9 @@ more samples after its sample 0 (at `TAPS` = 4) could take the setting of
 the sweep after next. Release 1.5 replaces release 1.4, which was not
 fabricated, and keeps its ID. The RTL, model and testbench changes are
 patches under `eco/`, and the change is the flow stage `flow/rev2_eco.tcl`
-on release 1.3's final database (doc/plan.rst, Layout revision 2).
+on release 1.3's final database (doc/plan.rst, Layout revision 2). The
+commits after 4a21352 change records and documents, and one comment of
+`scripts/rev2_patch.py`, which leaves its output as it was.
 `[frozen]` keeps the base layers, the ports, pins and outline and the clock
 tree but for the five spare flip-flops; no cell is added, removed, moved or
 resized, and 39 of the 1,430 spare cells are used.
