@@ -35,7 +35,7 @@ Stages
    sign-off of ``ofdr_chip_rev2``              18:24     19:09     45 min
    own scripts of ``ofdr_chip_rev2``           19:09     19:25     16 min
    sign-off of ``ofdr_chip``                   19:25     20:15     49 min
-   own scripts of ``ofdr_chip``                20:15     running
+   own scripts of ``ofdr_chip``                20:15     20:32     17 min
    ==========================================  ========  ========  ===========
 
 Round ``slow_func`` took 64 min with its extraction (15:17 to 16:21), against 66 min in run ``make_r15``.
@@ -171,4 +171,21 @@ figures of run ``make_r15`` (setup +0.594, +0.394 and +0.262 ns, hold
 
    SIGNOFF PASS ofdr_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-@@OFDR_SCRIPTS@@
+Every own script passed on release 1.3's database too (``signoff_all:
+PASS``): scan shift through 8 chains, BIST on the final netlist, the
+four-state simulation, workload power, gating share, IR map, pad map,
+floorplan check, grid current and decap amount. The make through both
+sealed GDS took 3 h 51 min (14:32 to 18:23), and the two levels' sign-off
+and own scripts 2 h 9 min after it.
+
+What was not run
+----------------
+
+- The release bars (``--release``) of release 1.5, at either level.
+- One ``make signoff`` from a clean checkout of commit 4a21352: the clone
+  built release 1.3 at commit 40dde33 and was moved to commit 4a21352 after
+  it, as described above.
+
+``runs/signoff.csv`` is the file that the two sign-off runs recorded in the
+clone. Its ``ofdr_chip`` rows equal run ``make_r15``'s; its
+``ofdr_chip_rev2`` rows are release 1.5's.

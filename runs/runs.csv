@@ -143,4 +143,4 @@ ci18,"clean clone of commit 40ea6a0, empty HOME",".ci/run (make ci): 9 of 9 step
 make_r15,"clean clone of commit 9b75772, empty HOME; make signoff SIGNOFF_CORES=8","release 1.3 rebuilt byte for byte and SIGNOFF PASS ofdr_chip 28 passed; revision 2 change applied (netlist equal to rev2_kept) and SIGNOFF PASS ofdr_chip_rev2 29 passed; every own script passes at both levels (signoff_all: PASS, 7 h 8 min); ofdr_chip_rev2 --release -j 8: SIGNOFF PASS 30 passed, record 20 of 20",+0.262 (ofdr_chip signoff),not measured,+0.027 (ofdr_chip signoff),not placed,0 (ofdr_chip signoff drc),3166275,943501,make_r15.rst
 rev2_dry7,"release 1.3's routed flow database (before the repair rounds) of run make_r16, framer copies of commit a7c32d1","revision 2 stage dry run: equiv 6 of 6, frozen 7 of 7, gatesim 24 of 24; hold at the copies +0.099 ns (fast)",not timed,not timed,+0.099 (spare paths),not placed,0 (router),3166275,not measured,rev2_framer_dry.rst
 ci_local_a7c32d1,"clean clone of commit a7c32d1, empty HOME",".ci/run (make ci): 10 of 10 steps passed, revision 2 framer tests included",not timed,not timed,not timed,placed (CI),not routed,3166275,not measured,ci_steps.rst
-make_r16,"clean clone of commit 40dde33 (release 1.3 stages), moved to commit 4a21352 for make rev2 and signoff_all.py","release 1.3 rebuilt byte for byte; revision 2 with the framer copies: SIGNOFF PASS ofdr_chip_rev2 29 passed, every own script passes; ofdr_chip sign-off running",+0.262 (ofdr_chip_rev2 signoff),not measured,+0.027 (ofdr_chip_rev2 signoff),not placed,0 (ofdr_chip_rev2 signoff drc),3166275,943501,make_r16.rst
+make_r16,"clean clone of commit 40dde33 (release 1.3 stages), moved to commit 4a21352 for make rev2 and signoff_all.py","release 1.3 rebuilt byte for byte; revision 2 with the framer copies: SIGNOFF PASS ofdr_chip_rev2 29 passed; SIGNOFF PASS ofdr_chip 28 passed; every own script passes at both levels (signoff_all: PASS); rev2-handoff 12 views read back; release bars not run",+0.262 (ofdr_chip_rev2 signoff),not measured,+0.027 (ofdr_chip_rev2 signoff),not placed,0 (ofdr_chip_rev2 signoff drc),3166275,943501,make_r16.rst

@@ -30,8 +30,8 @@ ofdr_chip_rev2,latency_spread_cycles,0
 ofdr_chip_rev2,max_delays_ns,10
 ofdr_chip_rev2,multicycles,3
 ofdr_chip_rev2,period_ns,10
-ofdr_chip_rev2,power_mw,120.66
-ofdr_chip_rev2,setup_slack_ns,0.262448
-ofdr_chip_rev2,synth_cells,97413
-ofdr_chip_rev2,timed_endpoints,43654
-ofdr_chip_rev2,wire_length_um,2.46955e+06
+ofdr_chip_rev2,power_mw,120.673
+ofdr_chip_rev2,setup_slack_ns,0.26231
+ofdr_chip_rev2,synth_cells,97110
+ofdr_chip_rev2,timed_endpoints,43672
+ofdr_chip_rev2,wire_length_um,2.47257e+06

@@ -19,8 +19,9 @@ which changes none of those stages' inputs, and ran `make rev2` and
 `SIGNOFF PASS ofdr_chip_rev2: 29 passed; not applicable: lock, rebuilt,
 levels, faults, record` and `SIGNOFF PASS ofdr_chip: 28 passed; not
 applicable: lock, frozen, rebuilt, levels, faults, record`. Every one of the
-project's own scripts passed on the revision 2 database; those of release
-1.3 were still running when this was written. The release bars of release 1.5 were not run.
+project's own scripts passed on both databases (`signoff_all: PASS` for
+each level). This is not one `make signoff` from a clean checkout of
+commit 4a21352, and the release bars of release 1.5 were not run.
 
 Release 1.5 keeps release 1.4's sticky bit `STATUS.drained`, its mask bit
 and the ID 0x0FD20002, and adds to the same metal-only change the output
