@@ -210,7 +210,7 @@ instead of two adders in a row.
 
 x stays below 305,250, within 20 bits. y shrinks with the residual angle, so
 each stage forms it at a reduced width. After stage s the residual angle is at
-most R = sum of atan(2^-j) over j = 2s + 2 .. 15, plus atan(2^-15), and |y| is
+most R = sum of atan(2^-j) over j = 2s + 2 .. 15, plus atan(2^-15), and ``|y|`` is
 at most 305,250 sin(R), plus the truncation of a few LSB per stage. y after the
 first iteration of a stage is bounded by a larger angle but stays within that
 stage's width. The model raises an error when any width is exceeded, and its
@@ -219,7 +219,7 @@ self-test and the unit test cover the full 16-bit input range.
 .. table:: Widths of y
 
    =====  ======  ================  ====================
-   Stage  Width   Bound on |y|      Largest |y| in test
+   Stage  Width   Bound on ``|y|``  Largest ``|y|`` in test
    =====  ======  ================  ====================
    0      19      131,072 (fold)    131,072
    1      19      144,799           131,072
