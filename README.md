@@ -145,8 +145,12 @@ Nothing is open at sign-off of release 1.5's layout revision 2 or of
 release 1.3. `signoff/pending` is empty. A clean `make signoff` took 7 h 8 min
 on 8 threads before the release bars (run `make_r15`), since the two levels'
 sign-off runs must take turns on a 47 GB machine (run `make_r14`).
-These weaknesses stand:
+Run `make_r16` took 3 h 51 min through both sealed GDS and 2 h 9 min for
+the two levels' sign-off and own scripts. These weaknesses stand:
 
+- Release 1.5 was not signed off by one `make signoff` from a clean
+  checkout of its commit, and its release bars were not run (run
+  `make_r16`).
 - Layout revision 2: the register file's nets that the change reads are
   found by function in random simulation of the frozen netlist and checked
   against the patched synthesis over 4,096 patterns; sign-off's equivalence
