@@ -46,3 +46,7 @@ a7c32d1 with an empty ``HOME`` passed 10 of 10 steps of ``.ci/run``
    ci:   pass  clock-gating share              1 s  gating_share: PASS, 95.0% of 5491 flip-flops are behind a clock gate (at least 90%)
    ci:   pass  early sign-off                 31 s  sdc, constrained, exceptions pass (verdict PARTIAL)
    ci: 10 of 10 steps passed, 0 failed
+
+A clean clone of commit e583e6a, the last commit of run ``make_r16``'s
+records that changes more than documents, passed 10 of 10 steps as well
+(run ``ci_local_e583e6a``).
